@@ -1,0 +1,29 @@
+// Behavioural model of fakeregfile_128x64 for simulation
+module fakeregfile_128x64 (
+    input  wire        rclk,
+    input  wire        wclk,
+    input  wire        ren_in,
+    input  wire [6:0]  raddr_in,
+    output reg  [63:0] rdata_out,
+    input  wire        wen_in,
+    input  wire [6:0]  waddr_in,
+    input  wire [63:0] wdata_in,
+    input  wire [63:0] wmask_in
+);
+
+    reg [63:0] mem [0:127];
+
+    // A read of the row being written returns the old contents.
+    always @(posedge rclk) begin
+        if (ren_in) begin
+            rdata_out <= mem[raddr_in];
+        end
+    end
+
+    always @(posedge wclk) begin
+        if (wen_in) begin
+            mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+endmodule
