@@ -311,7 +311,9 @@ scheduler through the command encoder, and it must reach the DIMM after the
 last covered write. The scheduler knows this point, because it sees the
 grant of every covered write, and grants come in request order. An
 acknowledgment that arrives while no PERSIST of its DIMM and group waits is
-dropped and flagged.
+dropped and flagged. Because one acknowledgment serves one request, the
+scheduler must not send a persist command for a group until the done of any
+earlier PERSIST of that group has arrived.
 
 A write to a group whose request is waiting is held at the queue head until
 the request completes. Writes of other groups are not held, although a held
@@ -365,7 +367,11 @@ drain. A word carries up to three independent fields.
 
 Each field is checked on its own. A field that fails a check is dropped,
 counted in ``DROPPED`` and sets its bit in ``ERROR``, and the other fields
-of the word are still used.
+of the word are still used. A credit return above the limit is the one
+exception: it is applied up to the limit, sets its ``ERROR`` bit and is not
+counted in ``DROPPED``. Words presented while ``dfi_rst_n`` or ``core_rst_n``
+is asserted are lost without a flag beyond the one that the reset itself
+sets.
 
 .. list-table:: Response checks, in order
    :header-rows: 1
@@ -562,9 +568,9 @@ only the frames that are addressed to it.
    * - 11:0
      - register word address
 
-After a ring reset the node has no address and forwards every frame
-unchanged except ENUM. On ENUM it takes the header's node address as its
-own and forwards the frame with that address plus one, so the next node
+During a ring reset ``ring_out_valid`` is low. After a ring reset the node
+has no address and forwards every frame unchanged except ENUM. On ENUM it
+takes the header's node address as its own and forwards the frame with that address plus one, so the next node
 takes the next address. A later ENUM replaces the address.
 
 A WRITE or READ addressed to the node starts a register access through the

@@ -1,0 +1,168 @@
+Design review
+=============
+
+Before design work the plan was reviewed by reviewers who had no part in
+it. They worked concrete cases through it and reported only faults they
+could show. The plan was then fixed, and a second review of the fixed plan
+found the cases R2-1 to R2-6. Each fault below is fixed in the
+specification. A name such as ``test=hazard`` is a run of the testbench,
+selected by its plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A lookup reads its bank and sees write W, but W's removal arrives
+       before the lookup has entered the replay queue, so nothing ever
+       releases it. A re-lookup in flight misses a second removal the
+       same way, and at 6 or 7 banks a wake-up keyed on the line misses
+       an aliasing block.
+     - high
+     - The replay entry is allocated when the bank reads are sent. Each
+       removal is compared with the replay entries and with the lookups
+       between bank read and result, on location and tag, and a match
+       sets a sticky woken bit that forces another lookup.
+     - ``test=hazard``, at 8 and at 6 banks, and ``make model`` on the
+       first plan
+   * - DR-2
+     - DIMM 0's queue is full, and a write to line A waits in the skid
+       buffer with no hazard insert. A lookup of A one cycle later is
+       answered ``clear``, and a FLUSH accepted next does not cover the
+       write.
+     - high
+     - The port handshake is the ordering point. ``sch_wr_ready`` has one
+       bit a DIMM, and the insert starts from the port register.
+     - ``test=hazard``
+   * - DR-3
+     - Row (0, 3) reads 7 granted and 7 completed while a write to group 3
+       waits for a credit. A FLUSH of (0, 3) completes at once, long
+       before the write is granted. With credits, the flush read also
+       overtakes the write's increment.
+     - high
+     - The request enters its DIMM queue as a marker and starts its count
+       test behind the earlier writes of that DIMM. Later writes of the
+       group wait at the queue head.
+     - ``test=flush``
+   * - DR-4
+     - With one candidate set a line, a 16-entry overflow CAM closes the
+       write port at about 450 writes in flight, so one write a cycle
+       fails at any round trip above about 530 ns. A hot line fills the
+       CAM with 18 copies.
+     - high
+     - Two candidate sets in two banks for each line, CAM entries with a
+       copy count (sized in R2-6), and the hazard location kept in the ID
+       table so that a removal needs no read.
+     - ``test=workload`` (rate and ``CAM_HIGH``), ``test=hazard`` (40
+       writes to one line)
+   * - DR-5
+     - The completion macro does one read-modify-write a cycle. At the
+       peak of 1.88 words a core cycle a small pending buffer fills in
+       under 10 cycles, and the response FIFOs lose a word within 24 to
+       44 cycles. A lost completion leaks an ID, leaves a line blocked and
+       hangs a flush. Two removals in one bank also stall the drain.
+     - high
+     - A pending count and persist flag for each row in flops, updated by
+       both channels and folded into the macro one row a cycle. Removals
+       queue at each bank's write port. An overflow is flagged.
+     - ``test=responses``
+   * - DR-6
+     - After a core reset alone in mid-traffic, stale responses read an
+       unswept ID-table row, push a credit counter past its limit,
+       satisfy a new PERSIST and free a reused ID.
+     - high
+     - A core reset disables every DIMM until the ring enables it, and
+       its responses are dropped. Completions for IDs not in flight,
+       returns beyond the limit and unexpected acknowledgments are
+       dropped or saturated, counted and flagged.
+     - ``test=responses``
+   * - DR-7
+     - DIMM 1 has limit 48 with 40 credits out, and the ring writes 16.
+       Reloading the counter allows 56 writes against 16 entries, and
+       subtracting the difference goes negative.
+     - high
+     - A limit write takes effect only while its DIMM is disabled with
+       its credits home, and is otherwise ignored and flagged. Returns
+       saturate at the limit.
+     - ``test=credits``
+   * - DR-8
+     - The arbiter skips a DIMM whose single-port ID table is busy with a
+       completion read, and the port never makes up the lost cycle. A
+       cycle model gave 0.967 writes a cycle.
+     - high
+     - A four-entry write buffer for each table, written in cycles
+       without a completion read. The arbiter checks only for room in
+       the buffer.
+     - ``test=workload``
+   * - DR-9
+     - A macro clock offset built as 60 ps at SS is about 33 ps at FF,
+       outside the 15 ps window.
+     - medium
+     - The offset is made by tapping the macro clock pins higher on the
+       tree, so it scales with the corner, and the launching flops sit in
+       the macro's leaf cluster. The value is set in R2-5.
+     - clock-tree run, reporting the macro clock pins against the mean
+       register arrival at SS and FF and the hold buffers after repair
+   * - DR-10
+     - The ring domain has about 200 flops and the ``dfi`` domain about
+       1,130, against about 650 a chain, so 16 single-domain chains cannot
+       all be balanced within 10%.
+     - medium
+     - 13 core chains balanced within 10%, 2 ``dfi`` chains and 1 ring
+       chain of their own lengths. The longest sets the shift time.
+     - scan check on the stitched chains, scan shift simulation
+   * - R2-1
+     - After a core reset the DIMM still answers writes sent before the
+       reset. Once it is enabled again, a late completion matches a new
+       write that reuses the ID.
+     - high
+     - The DIMM is offline after a core reset, and its responses are
+       dropped until it is enabled. It is enabled only after it has
+       drained its earlier writes or has been reset.
+     - ``test=responses``
+   * - R2-2
+     - A persist command sent as soon as the request transfers reaches
+       the DIMM ahead of a covered write that still waits for a credit.
+       The acknowledgment then predates that write.
+     - high
+     - The scheduler sends the persist command after the grant of the
+       last covered write. Acknowledgments are accepted from the
+       request's transfer, also while the marker is queued.
+     - ``test=flush``
+   * - R2-3
+     - In a legal burst one row gets more than 15 completions before the
+       fold reaches it, and a 4-bit pending count overflows.
+     - high
+     - 8-bit pending counts with a round-robin fold. A row waits at most
+       128 folds, so it gathers at most about 241 completions.
+     - ``test=responses``
+   * - R2-4
+     - Disabling a DIMM dropped its responses, so its writes in flight
+       never completed and its credits never came home.
+     - high
+     - Disabling stops only new writes. Only the responses of an offline
+       DIMM are dropped, and only a core reset takes it offline.
+     - ``test=credits``
+   * - R2-5
+     - A 50 ps macro clock offset must measure 35 to 65 ps at SS and FF.
+       With the tree about 1.8 times slower at SS, that leaves a window
+       of about 1 ps at FF.
+     - medium
+     - The offset is planned at 20 ps (5 to 19 ps at FF, 9 to 35 ps at
+       SS). Data-path delay covers the rest of the macros' 50 ps hold,
+       within the hold-buffer cap.
+     - clock-tree run
+   * - R2-6
+     - The overflow CAM was sized from the initial fill (9 lines). With
+       completions in random order, 1,024 lines in flight keep about 54
+       lines in the CAM and up to 82, and a 32-entry CAM closes the write
+       port.
+     - high
+     - 96 CAM entries, which hold the worst case seen with the 8 inserts
+       that can be in the bank pipelines.
+     - ``test=workload``
