@@ -545,10 +545,10 @@ is offline.
 Ring node
 ~~~~~~~~~
 
-Ring words move one node a ``ring_clk`` cycle. Every frame is two words on
-consecutive cycles with ``ring_in_valid`` high: a header and a payload. The
-node forwards every word one cycle later on ``ring_out_*``, and changes
-only the frames that are addressed to it.
+Every frame is two words on consecutive ``ring_clk`` cycles with
+``ring_in_valid`` high: a header and a payload. The node registers every
+word at its input and forwards it two cycles later on ``ring_out_*``, and
+changes only ENUM frames and the frames that are addressed to it.
 
 .. list-table:: Ring header
    :header-rows: 1
