@@ -311,9 +311,12 @@ scheduler through the command encoder, and it must reach the DIMM after the
 last covered write. The scheduler knows this point, because it sees the
 grant of every covered write, and grants come in request order. An
 acknowledgment that arrives while no PERSIST of its DIMM and group waits is
-dropped and flagged. Because one acknowledgment serves one request, the
+dropped and flagged. Each acknowledgment counts for one PERSIST, the
+oldest of its DIMM and group that has transferred and not completed. The
 scheduler must not send a persist command for a group until the done of any
-earlier PERSIST of that group has arrived.
+earlier PERSIST of that group has arrived, and it sends a persist command
+only while the DIMM is online, since an acknowledgment from an offline DIMM
+is dropped.
 
 A write to a group whose request is waiting is held at the queue head until
 the request completes. Writes of other groups are not held, although a held

@@ -616,13 +616,42 @@ Event counters              32 bits, wrapping
 Protocol models
 ---------------
 
-The ordering and replay rules of the tracker are checked with two Murphi
-models. One covers the messages at the
-smallest size at which requests collide (writes, grants, completions,
-credits, lookups with their releases, flushes and persists, acknowledgments,
-DIMM enable and a core reset with stale responses), and treats any message
-that a state does not expect as an error. The other follows the hazard and
-replay pipeline cycle by cycle, with its tables and only the stalls and
-bypasses stated here. Run on the first plan, in which the replay entry
-was allocated at the result, it must find the lost wake-up. Both check ownership,
-data, order and deadlock, and ``make model`` runs them outside CI.
+The ordering and replay rules are model-checked with rumur, and ``make
+model`` runs both models outside CI in about three minutes on four threads.
+
+``models/wct_messages.m`` covers the messages with one DIMM, two write IDs,
+a two-entry queue, a credit limit of up to 2, two lines, two groups, two
+lookup tags and two flush or persist requests. Any message that a state does
+not expect is an error. It checks that no ID is granted twice while in
+flight, that outstanding credits never exceed the limit, that a ``clear``
+lookup has no earlier write to its line in flight, that a done has every
+covered write completed (and, for PERSIST, an acknowledgment that covers
+them), and that every blocked read and every request can still finish. It
+explores 1.5 million states. Two DIMMs, or a queue of three entries, ran past
+five minutes, so the model leaves out the interplay of DIMMs through the
+arbiter, and it takes lookups as single steps, so the late-block window and
+the same-edge ordering are not covered by it.
+
+``models/wct_pipeline.m`` follows the hazard banks and the replay queue
+cycle by cycle with two banks of two sets and two ways, three lines, two
+writes and two lookup ports. It leaves out the group-table fold, the
+overflow CAM, tag aliasing at 6 or 7 banks, the ID-table write buffer and
+the response FIFOs.
+
+What the models found went into the interface specification:
+
+- With the replay entry allocated at the result (the first plan), a removal
+  written between a lookup's bank read and its result is lost, and the read
+  is never released (DR-1). With the entry allocated at the first bank read,
+  a removal written on the same edge as that read must still wake it, and
+  the woken bit is cleared only when the re-lookup's bank read starts.
+- One acknowledgment flag a row cannot serve two PERSIST requests of one
+  group. Each acknowledgment therefore counts for the oldest waiting
+  PERSIST of its DIMM and group, and the scheduler sends a group's next
+  persist command only after the done of the earlier one.
+- A PERSIST to an offline DIMM never completes, because its acknowledgment
+  is dropped. The scheduler sends persist commands only while the DIMM is
+  online.
+
+Each finding has a seeded variant in ``mk/model.mk`` that must fail, and
+``make model`` fails when it does not.
