@@ -1,0 +1,790 @@
+// Lookup and replay queue of the hazard unit
+//
+// Every lookup holds one of 32 entries from the cycle after it arrives until
+// its result, and a blocked one keeps it until its release. A new lookup reads
+// its two banks straight from its slot register when they are free, and a
+// read that loses its bank takes one of two spare paths, one for each half of
+// the banks. Every removal is compared with every entry, and a match marks
+// the entry woken, so a blocked entry is looked up again through an idle slot
+// until it comes back clear and is released.
+module wct_replay #(
+    parameter HAZARD_BANKS = 8
+) (
+    input  wire                       clk,
+    input  wire                       rst_n,
+    input  wire                       enable,
+
+    input  wire [1:0]                 slot_new,
+    input  wire [1:0]                 slot_again,
+    input  wire [79:0]                slot_addr,
+    input  wire [11:0]                slot_tag,
+    input  wire [5:0]                 slot_bank0,
+    input  wire [13:0]                slot_set0,
+    input  wire [13:0]                slot_set1,
+    input  wire [1:0]                 slot_inflight,
+
+    input  wire [1:0]                 cam_hit,
+    input  wire [59:0]                posted_tag,
+    input  wire [5:0]                 posted_bank0,
+    input  wire [13:0]                posted_set0,
+    input  wire [13:0]                posted_set1,
+
+    output reg                        stage_valid,
+    output reg  [39:0]                stage_addr,
+
+    input  wire [HAZARD_BANKS-1:0]    bank_busy,
+    output wire [HAZARD_BANKS-1:0]    read_valid,
+    output wire [HAZARD_BANKS*7-1:0]  read_set,
+    output wire [HAZARD_BANKS*5-1:0]  read_index,
+    output wire [HAZARD_BANKS-1:0]    read_choice,
+    output wire [HAZARD_BANKS*30-1:0] read_tag,
+    output wire [HAZARD_BANKS-1:0]    read_want,
+
+    input  wire [HAZARD_BANKS-1:0]    result_valid,
+    input  wire [HAZARD_BANKS*5-1:0]  result_index,
+    input  wire [HAZARD_BANKS-1:0]    result_choice,
+    input  wire [HAZARD_BANKS*2-1:0]  result_hit,
+
+    input  wire                       insert_write,
+    input  wire [2:0]                 insert_write_bank,
+    input  wire [6:0]                 insert_write_set,
+    input  wire                       insert_write_way,
+
+    input  wire                       remove0_valid,
+    input  wire                       remove0_cam,
+    input  wire [39:0]                remove0_addr,
+    input  wire                       remove1_valid,
+    input  wire                       remove1_cam,
+    input  wire [39:0]                remove1_addr,
+
+    output reg                        lk0_rsp_valid,
+    output reg  [5:0]                 lk0_rsp_tag,
+    output reg                        lk0_rsp_block,
+    output reg                        lk1_rsp_valid,
+    output reg  [5:0]                 lk1_rsp_tag,
+    output reg                        lk1_rsp_block,
+    output reg                        rel_valid,
+    output reg                        rel_port,
+    output reg  [5:0]                 rel_tag,
+
+    output reg                        lk0_room,
+    output reg                        lk1_room
+);
+
+    localparam ENTRIES = 32;
+    localparam BANKS   = HAZARD_BANKS;
+    localparam PATHS   = 2;
+    localparam [3:0] BANK_COUNT = HAZARD_BANKS[3:0];
+
+    localparam [2:0] FREE    = 3'd0;
+    localparam [2:0] LOOKUP  = 3'd1;
+    localparam [2:0] BLOCKED = 3'd2;
+    localparam [2:0] STAGED  = 3'd3;
+    localparam [2:0] AGAIN   = 3'd4;
+
+    // Round-robin pick
+    function [ENTRIES-1:0] pick;
+        input [ENTRIES-1:0] want;
+        input [ENTRIES-1:0] above;
+        reg   [ENTRIES-1:0] high;
+        begin
+            high = want & above;
+            if (|high) begin
+                pick = high & (~high + {{(ENTRIES-1){1'b0}}, 1'b1});
+            end else begin
+                pick = want & (~want + {{(ENTRIES-1){1'b0}}, 1'b1});
+            end
+        end
+    endfunction
+
+    function [ENTRIES-1:0] above_of;
+        input [ENTRIES-1:0] grant;
+        begin
+            above_of = ~(grant | (grant - {{(ENTRIES-1){1'b0}}, 1'b1}));
+        end
+    endfunction
+
+    function [4:0] encode;
+        input [ENTRIES-1:0] onehot;
+        integer i;
+        begin
+            encode = 5'd0;
+            for (i = 0; i < ENTRIES; i = i + 1) begin
+                if (onehot[i]) begin
+                    encode = encode | i[4:0];
+                end
+            end
+        end
+    endfunction
+
+    function [ENTRIES-1:0] reverse;
+        input [ENTRIES-1:0] bits;
+        integer i;
+        begin
+            for (i = 0; i < ENTRIES; i = i + 1) begin
+                reverse[i] = bits[ENTRIES-1-i];
+            end
+        end
+    endfunction
+
+    function [5:0] population;
+        input [ENTRIES-1:0] bits;
+        integer i;
+        begin
+            population = 6'd0;
+            for (i = 0; i < ENTRIES; i = i + 1) begin
+                population = population + {5'd0, bits[i]};
+            end
+        end
+    endfunction
+
+    function [2:0] fold_bank;
+        input [2:0] low;
+        reg   [3:0] wide;
+        begin
+            wide = {1'b0, low};
+            if (wide >= BANK_COUNT) begin
+                wide = wide - BANK_COUNT;
+            end
+            fold_bank = wide[2:0];
+        end
+    endfunction
+
+    function [2:0] partner;
+        input [2:0] bank;
+        reg   [3:0] wide;
+        begin
+            wide = {1'b0, bank} + 4'd4;
+            if (wide >= BANK_COUNT) begin
+                wide = wide - BANK_COUNT;
+            end
+            partner = wide[2:0];
+        end
+    endfunction
+
+    function [7:0] decode;
+        input [2:0] bank;
+        begin
+            decode = 8'd1 << bank;
+        end
+    endfunction
+
+    // Entry fields
+    wire [ENTRIES-1:0]    is_free;
+    wire [ENTRIES-1:0]    done_first;
+    wire [ENTRIES-1:0]    on_time;
+    wire [ENTRIES-1:0]    done_again;
+    wire [ENTRIES-1:0]    blocked_woken;
+    wire [ENTRIES-1:0]    on_port1;
+    wire [ENTRIES-1:0]    blocking;
+    wire [ENTRIES*40-1:0] entry_addr;
+    wire [ENTRIES*6-1:0]  entry_tag;
+    wire [ENTRIES*8-1:0]  want_low;
+    wire [ENTRIES*8-1:0]  want_high;
+    wire [ENTRIES*10-1:0] key_low;
+    wire [ENTRIES*10-1:0] key_high;
+
+    // Allocation
+    wire [ENTRIES-1:0] lowest_free;
+    wire [ENTRIES-1:0] highest_free;
+    wire [ENTRIES-1:0] new0;
+    wire [ENTRIES-1:0] new1;
+    reg  [ENTRIES-1:0] stage_entry;
+    wire               stage_take;
+    wire [ENTRIES-1:0] again;
+
+    assign lowest_free  = is_free & (~is_free + {{(ENTRIES-1){1'b0}}, 1'b1});
+    assign highest_free = reverse(reverse(is_free) & (~reverse(is_free) + {{(ENTRIES-1){1'b0}}, 1'b1}));
+    assign new0         = slot_new[0] ? lowest_free : {ENTRIES{1'b0}};
+    assign new1         = slot_new[1] ? highest_free : {ENTRIES{1'b0}};
+    assign stage_take   = |slot_again;
+    assign again        = stage_take ? stage_entry : {ENTRIES{1'b0}};
+
+    // Slot entries of the last cycle
+    reg  [ENTRIES-1:0] slot_entry0;
+    reg  [ENTRIES-1:0] slot_entry1;
+    wire [ENTRIES-1:0] fresh;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            slot_entry0 <= {ENTRIES{1'b0}};
+            slot_entry1 <= {ENTRIES{1'b0}};
+        end else begin
+            slot_entry0 <= new0 | (slot_again[0] ? stage_entry : {ENTRIES{1'b0}});
+            slot_entry1 <= new1 | (slot_again[1] ? stage_entry : {ENTRIES{1'b0}});
+        end
+    end
+
+    assign fresh = slot_entry0 | slot_entry1;
+
+    // Slot reads
+    wire [1:0]  slot_live;
+    wire [2:0]  slot_bank  [0:1][0:1];
+    wire [6:0]  slot_set   [0:1][0:1];
+    wire [4:0]  slot_index [0:1];
+    wire [1:0]  slot_sent [0:1];
+    wire [BANKS*2-1:0] slot0_read;
+    wire [BANKS*2-1:0] slot1_read;
+    wire [BANKS-1:0]   slot_use;
+
+    assign slot_live[0]     = |slot_entry0;
+    assign slot_live[1]     = |slot_entry1;
+    assign slot_index[0]    = encode(slot_entry0);
+    assign slot_index[1]    = encode(slot_entry1);
+    assign slot_bank[0][0]  = posted_bank0[2:0];
+    assign slot_bank[0][1]  = partner(posted_bank0[2:0]);
+    assign slot_bank[1][0]  = posted_bank0[5:3];
+    assign slot_bank[1][1]  = partner(posted_bank0[5:3]);
+    assign slot_set[0][0]   = posted_set0[6:0];
+    assign slot_set[0][1]   = posted_set1[6:0];
+    assign slot_set[1][0]   = posted_set0[13:7];
+    assign slot_set[1][1]   = posted_set1[13:7];
+
+    genvar b;
+    generate
+        for (b = 0; b < BANKS; b = b + 1) begin : g_slot
+            wire [1:0] slot0_here;
+            wire [1:0] slot1_here;
+
+            assign slot0_here[0] = slot_live[0] && (slot_bank[0][0] == b);
+            assign slot0_here[1] = slot_live[0] && (slot_bank[0][1] == b);
+            assign slot1_here[0] = slot_live[1] && (slot_bank[1][0] == b);
+            assign slot1_here[1] = slot_live[1] && (slot_bank[1][1] == b);
+
+            assign slot0_read[2*b +: 2] = bank_busy[b] ? 2'b00 : slot0_here;
+            assign slot1_read[2*b +: 2] = (bank_busy[b] || (|slot0_here)) ? 2'b00 : slot1_here;
+            assign slot_use[b]          = |{slot0_read[2*b +: 2], slot1_read[2*b +: 2]};
+        end
+    endgenerate
+
+    // Spare read paths
+    //
+    // A read that could not go out from its slot takes one of two
+    // paths, one for banks 0 to 3 and one for the rest. We give a path only a
+    // bank that no insert or slot reads this cycle, so a new lookup does not
+    // wait behind an older one.
+    wire [ENTRIES-1:0] path_grant  [0:PATHS-1];
+    wire [ENTRIES-1:0] path_choose [0:PATHS-1];
+    wire [PATHS-1:0]   path_valid;
+    wire [9:0]         path_key    [0:PATHS-1];
+    wire [29:0]        path_tag    [0:PATHS-1];
+    wire [4:0]         path_index  [0:PATHS-1];
+    wire [PATHS-1:0]   path_choice;
+    reg  [ENTRIES-1:0] path_above  [0:PATHS-1];
+
+    wire [7:0]            busy_wide;
+    wire [ENTRIES*8-1:0]  ready_low;
+    wire [ENTRIES*8-1:0]  ready_high;
+
+    genvar g;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : g_busy
+            if (g < BANKS) begin : g_real
+                assign busy_wide[g] = bank_busy[g] || slot_use[g];
+            end else begin : g_absent
+                assign busy_wide[g] = 1'b1;
+            end
+        end
+
+        for (g = 0; g < ENTRIES; g = g + 1) begin : g_ready
+            assign ready_low[8*g +: 8]  = want_low[8*g +: 8] & ~busy_wide;
+            assign ready_high[8*g +: 8] = want_high[8*g +: 8] & ~busy_wide;
+        end
+
+        for (g = 0; g < PATHS; g = g + 1) begin : g_path
+            wire [ENTRIES-1:0] want;
+            wire [ENTRIES-1:0] choose;
+            reg  [9:0]         key;
+            reg  [29:0]        tag;
+            integer            i;
+
+            genvar k;
+            for (k = 0; k < ENTRIES; k = k + 1) begin : g_want
+                assign want[k]   = |ready_low[8*k+4*g +: 4] || |ready_high[8*k+4*g +: 4];
+                assign choose[k] = !(|ready_low[8*k+4*g +: 4]);
+            end
+
+            assign path_grant[g]  = pick(want, path_above[g]);
+            assign path_choose[g] = choose;
+            assign path_valid[g]  = |want;
+
+            always @(*) begin
+                key = 10'd0;
+                tag = 30'd0;
+                for (i = 0; i < ENTRIES; i = i + 1) begin
+                    key = key | ({10{path_grant[g][i] & !choose[i]}} & key_low[10*i +: 10]) | ({10{path_grant[g][i] & choose[i]}} & key_high[10*i +: 10]);
+                    tag = tag | ({30{path_grant[g][i]}} & entry_addr[40*i+10 +: 30]);
+                end
+            end
+
+            assign path_key[g]    = key;
+            assign path_tag[g]    = tag;
+            assign path_index[g]  = encode(path_grant[g]);
+            assign path_choice[g] = |(path_grant[g] & choose);
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    path_above[g] <= {ENTRIES{1'b0}};
+                end else if (|want) begin
+                    path_above[g] <= above_of(path_grant[g]);
+                end
+            end
+        end
+    endgenerate
+
+    // Bank read ports
+    generate
+        for (b = 0; b < BANKS; b = b + 1) begin : g_port
+            localparam G = b / 4;
+            wire       path_here;
+            wire       slot0_go;
+            wire       slot1_go;
+            wire       slot0_high;
+            wire       slot1_high;
+
+            assign path_here  = path_valid[G] && (path_key[G][9:7] == b);
+            assign slot0_go   = |slot0_read[2*b +: 2];
+            assign slot1_go   = |slot1_read[2*b +: 2];
+            assign slot0_high = slot0_read[2*b+1];
+            assign slot1_high = slot1_read[2*b+1];
+
+            assign read_valid[b]        = path_here || slot0_go || slot1_go;
+            assign read_set[7*b +: 7]   = slot0_go ? slot_set[0][slot0_high] :
+                                          slot1_go ? slot_set[1][slot1_high] : path_key[G][6:0];
+            assign read_tag[30*b +: 30] = slot0_go ? posted_tag[29:0] :
+                                          slot1_go ? posted_tag[59:30] : path_tag[G];
+            assign read_index[5*b +: 5] = slot0_go ? slot_index[0] :
+                                          slot1_go ? slot_index[1] : path_index[G];
+            assign read_choice[b]       = slot0_go ? slot0_high :
+                                          slot1_go ? slot1_high : path_choice[G];
+        end
+    endgenerate
+
+    reg [1:0] sent0;
+    reg [1:0] sent1;
+    integer   q;
+
+    always @(*) begin
+        sent0 = 2'b00;
+        sent1 = 2'b00;
+        for (q = 0; q < BANKS; q = q + 1) begin
+            sent0 = sent0 | slot0_read[2*q +: 2];
+            sent1 = sent1 | slot1_read[2*q +: 2];
+        end
+    end
+
+    assign slot_sent[0] = sent0;
+    assign slot_sent[1] = sent1;
+
+    // Removal keys
+    //
+    // Bits 15:3 (the set bits and six tag bits) must match, and the mask
+    // picks the low bits whose copy would have sat in the same bank, set and
+    // choice. We leave out the other tag bits, which can only wake an entry
+    // that did not need it and costs one more lookup.
+    wire [2:0] remove0_bank;
+    wire [2:0] remove0_fold;
+    wire [2:0] remove1_bank;
+    wire [2:0] remove1_fold;
+    reg  [7:0] remove0_mask;
+    reg  [7:0] remove1_mask;
+
+    wct_hazard_hash #(
+        .HAZARD_BANKS (HAZARD_BANKS)
+    ) u_remove0_hash (
+        .addr      (remove0_addr),
+        .bank0     (remove0_bank),
+        .set0      (),
+        .bank1     (),
+        .set1      (),
+        .fold0_low (remove0_fold)
+    );
+
+    wct_hazard_hash #(
+        .HAZARD_BANKS (HAZARD_BANKS)
+    ) u_remove1_hash (
+        .addr      (remove1_addr),
+        .bank0     (remove1_bank),
+        .set0      (),
+        .bank1     (),
+        .set1      (),
+        .fold0_low (remove1_fold)
+    );
+
+    integer value;
+    always @(*) begin
+        for (value = 0; value < 8; value = value + 1) begin
+            if (remove0_cam) begin
+                remove0_mask[value] = (value[2:0] == remove0_addr[2:0]);
+            end else begin
+                remove0_mask[value] = (fold_bank(value[2:0] ^ remove0_fold) == remove0_bank);
+            end
+            if (remove1_cam) begin
+                remove1_mask[value] = (value[2:0] == remove1_addr[2:0]);
+            end else begin
+                remove1_mask[value] = (fold_bank(value[2:0] ^ remove1_fold) == remove1_bank);
+            end
+        end
+    end
+
+    // Bank results
+    wire [ENTRIES-1:0] result_for [0:BANKS-1];
+
+    generate
+        for (b = 0; b < BANKS; b = b + 1) begin : g_result
+            assign result_for[b] = result_valid[b] ? ({{(ENTRIES-1){1'b0}}, 1'b1} << result_index[5*b +: 5]) : {ENTRIES{1'b0}};
+        end
+    endgenerate
+
+    // Output picks
+    reg  [ENTRIES-1:0] above_rsp0;
+    reg  [ENTRIES-1:0] above_rsp1;
+    reg  [ENTRIES-1:0] above_release;
+    reg  [ENTRIES-1:0] above_stage;
+    wire [ENTRIES-1:0] pick_rsp0;
+    wire [ENTRIES-1:0] pick_rsp1;
+    wire [ENTRIES-1:0] pick_release;
+    wire [ENTRIES-1:0] pick_stage;
+    wire               stage_open;
+
+    assign stage_open = !stage_valid || stage_take;
+
+    // A lookup that met no bank conflict finishes at a fixed time, and at
+    // most one a port does so in a cycle, so we answer it first to keep its
+    // six-cycle bound.
+    wire [ENTRIES-1:0] prompt0;
+    wire [ENTRIES-1:0] prompt1;
+
+    assign prompt0      = done_first & on_time & ~on_port1;
+    assign prompt1      = done_first & on_time & on_port1;
+    assign pick_rsp0    = (|prompt0) ? pick(prompt0, {ENTRIES{1'b0}}) : pick(done_first & ~on_port1, above_rsp0);
+    assign pick_rsp1    = (|prompt1) ? pick(prompt1, {ENTRIES{1'b0}}) : pick(done_first & on_port1, above_rsp1);
+    assign pick_release = pick(done_again & ~blocking, above_release);
+    assign pick_stage   = stage_open ? pick(blocked_woken, above_stage) : {ENTRIES{1'b0}};
+
+    // Entries
+    genvar e;
+    generate
+        for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
+            reg  [2:0]  state;
+            reg         woken;
+            reg         port;
+            reg  [5:0]  tag;
+            reg  [39:0] addr;
+            reg  [2:0]  bank0;
+            reg  [6:0]  set0;
+            reg  [6:0]  set1;
+            reg  [1:0]  pending;
+            reg  [1:0]  waiting;
+            reg         block;
+            reg  [1:0]  exclude0;
+            reg  [1:0]  exclude1;
+            reg  [1:0]  age;
+            reg         direct;
+
+            wire [2:0]  bank1;
+            wire        start_new;
+            wire        start_again;
+            wire        start;
+            wire        start_slot;
+            wire        cam_result;
+            wire        live;
+            wire [1:0]  taken;
+            reg         result0;
+            reg         result1;
+            reg  [1:0]  hit0;
+            reg  [1:0]  hit1;
+            wire        bank_block;
+            wire        exclude_now0;
+            wire        exclude_now1;
+            wire        woken_now;
+            integer     i;
+
+            assign bank1       = partner(bank0);
+            assign start_new   = new0[e] || new1[e];
+            assign start_again = again[e];
+            assign start       = start_new || start_again;
+            assign start_slot  = new1[e] || (start_again && slot_again[1]);
+            assign cam_result  = (slot_entry0[e] && cam_hit[0]) || (slot_entry1[e] && cam_hit[1]);
+            assign live        = (state == LOOKUP) || (state == AGAIN);
+
+            // Reads sent this cycle
+            reg [1:0] path_taken;
+            integer   j;
+
+            always @(*) begin
+                path_taken = 2'b00;
+                for (j = 0; j < PATHS; j = j + 1) begin
+                    if (path_grant[j][e]) begin
+                        path_taken[path_choose[j][e]] = 1'b1;
+                    end
+                end
+            end
+
+            assign taken[0] = path_taken[0] || (slot_entry0[e] && slot_sent[0][0]) || (slot_entry1[e] && slot_sent[1][0]);
+            assign taken[1] = path_taken[1] || (slot_entry0[e] && slot_sent[0][1]) || (slot_entry1[e] && slot_sent[1][1]);
+
+            always @(*) begin
+                result0 = 1'b0;
+                result1 = 1'b0;
+                hit0    = 2'b00;
+                hit1    = 2'b00;
+                for (i = 0; i < BANKS; i = i + 1) begin
+                    if (result_for[i][e]) begin
+                        if (result_choice[i]) begin
+                            result1 = 1'b1;
+                            hit1    = hit1 | result_hit[2*i +: 2];
+                        end else begin
+                            result0 = 1'b1;
+                            hit0    = hit0 | result_hit[2*i +: 2];
+                        end
+                    end
+                end
+            end
+
+            assign bank_block = |(hit0 & ~exclude0) || |(hit1 & ~exclude1);
+
+            // We hide from a waiting read the copies written by inserts that
+            // arrived with or after its lookup, so only earlier writes block.
+            assign exclude_now0 = insert_write && live && (age == 2'd2) && pending[0] && (bank0 == insert_write_bank) && (set0 == insert_write_set);
+            assign exclude_now1 = insert_write && live && (age == 2'd2) && pending[1] && (bank1 == insert_write_bank) && (set1 == insert_write_set);
+
+            // Wake-up compare
+            assign woken_now = (state != FREE) && (
+                (remove0_valid && (addr[15:3] == remove0_addr[15:3]) && remove0_mask[addr[2:0]]) ||
+                (remove1_valid && (addr[15:3] == remove1_addr[15:3]) && remove1_mask[addr[2:0]]));
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    state    <= FREE;
+                    woken    <= 1'b0;
+                    pending  <= 2'b00;
+                    waiting  <= 2'b00;
+                    block    <= 1'b0;
+                    exclude0 <= 2'b00;
+                    exclude1 <= 2'b00;
+                    age      <= 2'd0;
+                    direct   <= 1'b0;
+                end else begin
+                    if (start) begin
+                        pending  <= 2'b11;
+                        waiting  <= 2'b11;
+                        block    <= slot_inflight[start_slot];
+                        exclude0 <= 2'b00;
+                        exclude1 <= 2'b00;
+                        age      <= 2'd0;
+                        direct   <= 1'b1;
+                    end else begin
+                        if (fresh[e] && (taken != pending)) begin
+                            direct <= 1'b0;
+                        end
+                        pending  <= pending & ~taken;
+                        waiting  <= waiting & ~{result1, result0};
+                        block    <= block || cam_result || bank_block;
+                        if (exclude_now0) begin
+                            exclude0[insert_write_way] <= 1'b1;
+                        end
+                        if (exclude_now1) begin
+                            exclude1[insert_write_way] <= 1'b1;
+                        end
+                        if (age != 2'd2) begin
+                            age <= age + 2'd1;
+                        end
+                    end
+
+                    if (start_new) begin
+                        woken <= 1'b0;
+                    end else if (pick_stage[e]) begin
+                        woken <= woken_now;
+                    end else begin
+                        woken <= woken || woken_now;
+                    end
+
+                    case (state)
+                        FREE: begin
+                            if (start_new) begin
+                                state <= LOOKUP;
+                            end
+                        end
+                        LOOKUP: begin
+                            if (pick_rsp0[e] || pick_rsp1[e]) begin
+                                state <= block ? BLOCKED : FREE;
+                            end
+                        end
+                        BLOCKED: begin
+                            if (pick_stage[e]) begin
+                                state <= STAGED;
+                            end
+                        end
+                        STAGED: begin
+                            if (start_again) begin
+                                state <= AGAIN;
+                            end
+                        end
+                        AGAIN: begin
+                            if ((waiting == 2'b00) && block) begin
+                                state <= BLOCKED;
+                            end else if (pick_release[e]) begin
+                                state <= FREE;
+                            end
+                        end
+                        default: begin
+                            state <= FREE;
+                        end
+                    endcase
+                end
+            end
+
+            always @(posedge clk) begin
+                if (start_new) begin
+                    port  <= start_slot;
+                    tag   <= slot_tag[6*start_slot +: 6];
+                    addr  <= slot_addr[40*start_slot +: 40];
+                    bank0 <= slot_bank0[3*start_slot +: 3];
+                    set0  <= slot_set0[7*start_slot +: 7];
+                    set1  <= slot_set1[7*start_slot +: 7];
+                end
+            end
+
+            assign is_free[e]       = (state == FREE);
+            assign done_first[e]    = (state == LOOKUP) && (waiting == 2'b00);
+            assign done_again[e]    = (state == AGAIN) && (waiting == 2'b00);
+            assign on_time[e]       = direct;
+            assign blocked_woken[e] = (state == BLOCKED) && woken;
+            assign on_port1[e]      = port;
+            assign blocking[e]      = block;
+
+            assign want_low[8*e +: 8]  = (live && pending[0] && !fresh[e]) ? decode(bank0) : 8'd0;
+            assign want_high[8*e +: 8] = (live && pending[1] && !fresh[e]) ? decode(bank1) : 8'd0;
+            assign key_low[10*e +: 10]  = {bank0, set0};
+            assign key_high[10*e +: 10] = {bank1, set1};
+
+            assign entry_addr[40*e +: 40] = addr;
+            assign entry_tag[6*e +: 6]    = tag;
+        end
+    endgenerate
+
+    // Banks wanted by waiting reads
+    integer w;
+    reg [7:0] wanted;
+
+    always @(*) begin
+        wanted = 8'd0;
+        for (w = 0; w < ENTRIES; w = w + 1) begin
+            wanted = wanted | want_low[8*w +: 8] | want_high[8*w +: 8];
+        end
+    end
+
+    assign read_want = wanted[BANKS-1:0];
+
+    // Selected fields
+    reg  [5:0]  rsp0_tag;
+    reg  [5:0]  rsp1_tag;
+    reg  [5:0]  release_tag;
+    reg         release_port;
+    reg  [39:0] staged_addr;
+    integer     n;
+
+    always @(*) begin
+        rsp0_tag     = 6'd0;
+        rsp1_tag     = 6'd0;
+        release_tag  = 6'd0;
+        release_port = 1'b0;
+        staged_addr  = 40'd0;
+        for (n = 0; n < ENTRIES; n = n + 1) begin
+            rsp0_tag     = rsp0_tag | ({6{pick_rsp0[n]}} & entry_tag[6*n +: 6]);
+            rsp1_tag     = rsp1_tag | ({6{pick_rsp1[n]}} & entry_tag[6*n +: 6]);
+            release_tag  = release_tag | ({6{pick_release[n]}} & entry_tag[6*n +: 6]);
+            release_port = release_port | (pick_release[n] & on_port1[n]);
+            staged_addr  = staged_addr | ({40{pick_stage[n]}} & entry_addr[40*n +: 40]);
+        end
+    end
+
+    // Result, release and stage registers
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lk0_rsp_valid <= 1'b0;
+            lk0_rsp_tag   <= 6'd0;
+            lk0_rsp_block <= 1'b0;
+            lk1_rsp_valid <= 1'b0;
+            lk1_rsp_tag   <= 6'd0;
+            lk1_rsp_block <= 1'b0;
+            rel_valid     <= 1'b0;
+            rel_port      <= 1'b0;
+            rel_tag       <= 6'd0;
+            above_rsp0    <= {ENTRIES{1'b0}};
+            above_rsp1    <= {ENTRIES{1'b0}};
+            above_release <= {ENTRIES{1'b0}};
+            above_stage   <= {ENTRIES{1'b0}};
+        end else begin
+            lk0_rsp_valid <= |pick_rsp0;
+            lk0_rsp_tag   <= rsp0_tag;
+            lk0_rsp_block <= |(pick_rsp0 & blocking);
+            lk1_rsp_valid <= |pick_rsp1;
+            lk1_rsp_tag   <= rsp1_tag;
+            lk1_rsp_block <= |(pick_rsp1 & blocking);
+            rel_valid     <= |pick_release;
+            rel_port      <= release_port;
+            rel_tag       <= release_tag;
+            if (|pick_rsp0) begin
+                above_rsp0 <= above_of(pick_rsp0);
+            end
+            if (|pick_rsp1) begin
+                above_rsp1 <= above_of(pick_rsp1);
+            end
+            if (|pick_release) begin
+                above_release <= above_of(pick_release);
+            end
+            if (|pick_stage) begin
+                above_stage <= above_of(pick_stage);
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stage_valid <= 1'b0;
+            stage_entry <= {ENTRIES{1'b0}};
+        end else if (stage_open) begin
+            stage_valid <= |pick_stage;
+            stage_entry <= pick_stage;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (stage_open) begin
+            stage_addr <= staged_addr;
+        end
+    end
+
+    // We keep six entries free for three cycles of lookups on both ports,
+    // which the scheduler may already have let through.
+    reg  [1:0] stage_wait;
+    wire [5:0] free_count;
+    wire [5:0] new_count;
+    wire       room;
+
+    assign free_count = population(is_free);
+    assign new_count  = {5'd0, slot_new[0]} + {5'd0, slot_new[1]};
+    assign room       = enable && (free_count >= new_count + 6'd6);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stage_wait <= 2'd0;
+            lk0_room   <= 1'b0;
+            lk1_room   <= 1'b0;
+        end else begin
+            if (stage_valid && !stage_take) begin
+                if (stage_wait != 2'd3) begin
+                    stage_wait <= stage_wait + 2'd1;
+                end
+            end else begin
+                stage_wait <= 2'd0;
+            end
+            lk0_room <= room;
+            // A re-lookup that finds no idle slot closes port 1 until one opens.
+            lk1_room <= room && (stage_wait < 2'd2);
+        end
+    end
+
+endmodule
