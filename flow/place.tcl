@@ -1,0 +1,33 @@
+# Placement repair and legalization
+
+source [file join [file dirname [info script]] setup.tcl]
+open_stage 3_1_place_gp
+set_dont_use $dont_use
+estimate_parasitics -placement
+
+# Slew, capacitance and fanout
+# Case analysis holds scan_en in both modes, which hides its slew and load
+# from the repair, so we lift it here and the scan enable gets its buffers.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Reports at the slow corner, derates from the SDC
+report_checks -path_delay max -corner ss -group_path_count 20 -fields {slew cap fanout} -format full_clock_expanded > $build/reports/3_place_setup.txt
+report_checks -path_delay min -corner ff -group_path_count 10 > $build/reports/3_place_hold.txt
+report_tns > $build/reports/3_place_summary.txt
+report_wns >> $build/reports/3_place_summary.txt
+report_worst_slack -max >> $build/reports/3_place_summary.txt
+report_worst_slack -min >> $build/reports/3_place_summary.txt
+tee -append -file $build/reports/3_place_summary.txt {report_design_area}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/3_place_electrical.txt
+write_stage 3_place
+
+# Congestion estimate, kept out of the database
+tee -file $build/reports/3_place_groute.txt [list global_route -verbose -allow_congestion -congestion_report_file $build/reports/3_place_congestion.rpt]

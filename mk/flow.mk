@@ -1,0 +1,123 @@
+# Physical design of wct on ASAP7
+# A stage reruns when the content of its inputs changes, not their dates.
+# Each stage keeps a hash of its inputs in build/wct and touches it only
+# when the hash differs, so a fresh checkout or a touched file costs nothing.
+
+FLOW_DIR ?= build/wct
+FLOW_LOGS := $(FLOW_DIR)/logs
+FLOW_OPENROAD = WCT_BUILD=$(FLOW_DIR) openroad -no_init -no_splash -exit
+FLOW_YOSYS = WCT_BUILD=$(FLOW_DIR) WCT_FILE_LIST=$(FLOW_FILE_LIST) yosys
+
+FLOW_COMMON := flow/config.tcl
+FLOW_SETUP := $(FLOW_COMMON) flow/setup.tcl
+FLOW_FILE_LIST ?= rtl/wct.f
+FLOW_RTL := $(FLOW_FILE_LIST) $(shell sed -e 's|//.*||' $(FLOW_FILE_LIST) 2>/dev/null)
+
+# Hash of a stage's inputs, the platform and the tool versions
+define flow_hash
+	@mkdir -p $(FLOW_DIR) $(FLOW_LOGS)
+	@{ echo "$(FLOW_HOME)"; $(FLOW_OPENROAD) -version 2>/dev/null | head -1; $(FLOW_YOSYS) -V; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Run one tool step, keeping its log
+# A failed step removes its target, since a tool can write its database
+# before a later command of the same step fails.
+define flow_run
+	@mkdir -p $(FLOW_LOGS)
+	@echo "flow: $(2)"
+	@$(1) > $(FLOW_LOGS)/$(2).log 2>&1 || { rm -f $@; tail -n 40 $(FLOW_LOGS)/$(2).log; exit 1; }
+endef
+
+.PHONY: synth floorplan place ci-checks ci-flow check-floorplan picture vt-share early cts route finish eco flow-clean FORCE
+FORCE:
+
+# Synthesis
+FLOW_SYNTH_INPUTS := $(FLOW_RTL) $(FLOW_COMMON) flow/synth.tcl flow/abc.script
+$(FLOW_DIR)/1_synth.hash: $(FLOW_SYNTH_INPUTS) FORCE
+	$(call flow_hash,$(FLOW_SYNTH_INPUTS))
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.hash
+	$(call flow_run,$(FLOW_YOSYS) -c flow/synth.tcl,1_synth)
+synth: $(FLOW_DIR)/1_synth.v
+
+# Floorplan, macros, pins, taps and power grid
+FLOW_FLOORPLAN_INPUTS := $(FLOW_DIR)/1_synth.v constraints/func.sdc $(FLOW_SETUP) \
+	flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+$(FLOW_DIR)/2_floorplan.hash: $(FLOW_FLOORPLAN_INPUTS) FORCE
+	$(call flow_hash,$(FLOW_FLOORPLAN_INPUTS))
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.hash
+	$(call flow_run,$(FLOW_OPENROAD) flow/floorplan.tcl,2_floorplan)
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+# Global placement and scan stitching
+FLOW_GLOBAL_PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.odb constraints/func.sdc $(FLOW_SETUP) \
+	flow/global_place.tcl flow/scan.tcl
+$(FLOW_DIR)/3_1_place_gp.hash: $(FLOW_GLOBAL_PLACE_INPUTS) FORCE
+	$(call flow_hash,$(FLOW_GLOBAL_PLACE_INPUTS))
+$(FLOW_DIR)/3_1_place_gp.odb: $(FLOW_DIR)/3_1_place_gp.hash
+	$(call flow_run,$(FLOW_OPENROAD) flow/global_place.tcl,3_1_place_gp)
+
+# Repair and detailed placement
+FLOW_PLACE_INPUTS := $(FLOW_DIR)/3_1_place_gp.odb constraints/func.sdc $(FLOW_SETUP) flow/place.tcl
+$(FLOW_DIR)/3_place.hash: $(FLOW_PLACE_INPUTS) FORCE
+	$(call flow_hash,$(FLOW_PLACE_INPUTS))
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.hash
+	$(call flow_run,$(FLOW_OPENROAD) flow/place.tcl,3_place)
+place: $(FLOW_DIR)/3_place.odb
+
+# Clock trees
+FLOW_CTS_INPUTS := $(FLOW_DIR)/3_place.odb constraints/func.sdc constraints/shift.sdc $(FLOW_SETUP) flow/cts.tcl
+$(FLOW_DIR)/4_cts.hash: $(FLOW_CTS_INPUTS) FORCE
+	$(call flow_hash,$(FLOW_CTS_INPUTS))
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.hash
+	$(call flow_run,$(FLOW_OPENROAD) flow/cts.tcl,4_cts)
+cts: $(FLOW_DIR)/4_cts.odb
+
+# Routing
+FLOW_ROUTE_INPUTS := $(FLOW_DIR)/4_cts.odb constraints/func.sdc $(FLOW_SETUP) flow/route.tcl
+$(FLOW_DIR)/5_route.hash: $(FLOW_ROUTE_INPUTS) FORCE
+	$(call flow_hash,$(FLOW_ROUTE_INPUTS))
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.hash
+	$(call flow_run,$(FLOW_OPENROAD) flow/route.tcl,5_route)
+route: $(FLOW_DIR)/5_route.odb
+
+# Fill, GDS, DEF and netlist
+FLOW_FINISH_INPUTS := $(FLOW_DIR)/5_route.odb constraints/func.sdc $(FLOW_SETUP) flow/finish.tcl flow/stream.py
+$(FLOW_DIR)/6_final.hash: $(FLOW_FINISH_INPUTS) FORCE
+	$(call flow_hash,$(FLOW_FINISH_INPUTS))
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.hash
+	$(call flow_run,$(FLOW_OPENROAD) flow/finish.tcl,6_final)
+	$(call flow_run,$(PYTHON_EXE) flow/stream.py $(FLOW_DIR),6_final_gds)
+finish: $(FLOW_DIR)/6_final.odb
+
+# ECO round on the final database
+eco: $(FLOW_DIR)/6_final.odb
+	$(call flow_run,$(FLOW_OPENROAD) flow/eco.tcl,7_eco)
+
+# CI: through global placement with its checks, then the floorplan check
+ci-checks: $(FLOW_DIR)/3_1_place_gp.odb
+	$(call flow_run,$(FLOW_OPENROAD) flow/ci_checks.tcl,ci_checks)
+	@grep -h "ci checks:" $(FLOW_LOGS)/ci_checks.log
+
+ci-flow: ci-checks check-floorplan
+
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	$(call flow_run,$(FLOW_OPENROAD) scripts/check_floorplan.tcl,check_floorplan)
+	@grep -h "check_floorplan:" $(FLOW_LOGS)/check_floorplan.log
+
+# Layout picture of the placed design
+picture: $(FLOW_DIR)/3_place.odb
+	$(call flow_run,QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/picture.tcl,picture)
+
+# SLVT share of the newest placed or final database
+FLOW_VT_DB = $(lastword $(wildcard $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/6_final.odb))
+vt-share:
+	$(call flow_run,WCT_VT_DB=$(FLOW_VT_DB) $(FLOW_OPENROAD) flow/vt_share.tcl,vt_share)
+	@cat $(FLOW_DIR)/reports/vt_share.txt
+
+# Constraints and taps of the placed design, before routing
+early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/wct.toml --early $(FLOW_DIR)/3_place.odb
+
+flow-clean:
+	rm -rf $(FLOW_DIR)

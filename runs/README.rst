@@ -1,0 +1,21 @@
+Runs
+====
+
+Every run of the physical flow that decided something has a record here,
+failed ones too. The table gives the stage reached and the figures at that
+stage. Timing is at the SS corner with 5% OCV and the 10% macro derate, from
+placement-stage wire estimates unless the stage says otherwise, so it is an
+estimate until the routed design is extracted. The macros have a typical view
+only, so every figure that crosses a macro is an estimate as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Worst hold (ps)
+     - Overflow
+     - DRC
+     - Standard-cell area (um2)
