@@ -22,3 +22,8 @@ model = ["rtl/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
+
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
