@@ -10,20 +10,15 @@ include mk/bench.mk
 include mk/model.mk
 include mk/measure.mk
 
-.PHONY: ci function-signoff ci-floorplan ci-early signoff full-signoff
+.PHONY: ci function-signoff signoff full-signoff
 
-# Landing check: bench, the flow through global placement and its checks
-ci: function-signoff ci-checks ci-floorplan ci-early reset-x
+# Landing check: bench and mutants, the flow through global placement with
+# its checks, then the floorplan check and the early sign-off on the
+# legalized placement
+ci: function-signoff ci-flow early reset-x
 
 function-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function
-
-ci-floorplan: $(FLOW_DIR)/3_1_place_gp.odb
-	$(call flow_run,WCT_CHECK_DB=$(FLOW_DIR)/3_1_place_gp.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl,ci_floorplan)
-	@grep -h "check_floorplan:" $(FLOW_LOGS)/ci_floorplan.log
-
-ci-early: $(FLOW_DIR)/3_1_place_gp.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/3_1_place_gp.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
 
 # Whole sign-off from a clean checkout, hours
 signoff: finish

@@ -127,8 +127,9 @@ command port has no ready and the DIMM credits are its flow control.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from a clean checkout and writes them to
-``build/wct/handoff/``.
+The views below are what the block hands over once it is routed. They are
+not built yet, because the flow has reached placement only, and the make
+target that will write them to ``build/wct/handoff/`` does not exist yet.
 
 ===================  ====================  =================================
 View                 File                  Notes

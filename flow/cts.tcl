@@ -34,8 +34,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
 
-# Nets of a clock tree below a root net, through buffers and clock gates
-proc tree_nets {root} {
+# Nets of a clock tree below a root net, through buffers and, when asked,
+# through clock gates
+proc tree_nets {root through_gates} {
     set nets [list $root]
     set pending [list $root]
     while {[llength $pending]} {
@@ -49,7 +50,7 @@ proc tree_nets {root} {
             set master [[$inst getMaster] getName]
             if {[string match BUF* $master]} {
                 set output [$inst findITerm Y]
-            } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            } elseif {$through_gates && [string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
                 set output [$inst findITerm GCLK]
             } else {
                 continue
@@ -64,29 +65,26 @@ proc tree_nets {root} {
     return $nets
 }
 
+# Arrival in ps at the slow corner
 proc rise_arrival {iterm} {
     return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
 
 # Early taps for the macros
-# Each macro clock pin joins the net of its own tree, driven by a clock
-# buffer within 40 um of the pin, whose arrival lies nearest 50 ps before the
-# mean arrival at the tree's registers.
-set offset 50e-12
+# Each macro clock pin joins a net of its own ungated tree, driven by a clock
+# buffer, whose arrival lies nearest 50 ps before the mean arrival at the
+# tree's registers. Distance counts 1 ps a micron against a candidate, so
+# the tap stays near the pin.
+set offset 50.0
 foreach {iterm root_net} $macro_clocks {
-    set candidates {}
     set total 0.0
     set count 0
-    foreach net [tree_nets $root_net] {
+    foreach net [tree_nets $root_net 1] {
         foreach load [$net getITerms] {
             if {![$load isOutputSignal] && [[$load getMTerm] getName] eq "CLK" && [[[$load getInst] getMaster] findMTerm QN] ne "NULL"} {
                 set total [expr {$total + [rise_arrival $load]}]
                 incr count
             }
-        }
-        set driver [net_driver $net]
-        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            lappend candidates $net $driver
         }
     }
     if {$count == 0} {
@@ -95,21 +93,25 @@ foreach {iterm root_net} $macro_clocks {
     set target [expr {$total / $count - $offset}]
     lassign [$iterm getAvgXY] found x y
     set best $root_net
-    set best_error 1.0
-    foreach {net driver} $candidates {
-        lassign [[$driver getInst] getLocation] driver_x driver_y
-        if {abs($driver_x - $x) + abs($driver_y - $y) > 40 * $dbu} {
+    set best_cost 1e9
+    set best_error 0.0
+    foreach net [tree_nets $root_net 0] {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
             continue
         }
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
         set error [expr {abs([rise_arrival $driver] - $target)}]
-        if {$error < $best_error} {
+        if {$error + $distance < $best_cost} {
             set best $net
+            set best_cost [expr {$error + $distance}]
             set best_error $error
         }
     }
     $iterm connect $best
     puts [format "macro tap %s/%s on %s, %.0f ps from target" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [expr {$best_error * 1e12}]]
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_error]
 }
 
 # Port budgets follow the tree, so the constraints are read again
@@ -119,8 +121,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Timing repair at both corners
-repair_timing -setup -setup_margin 0.01 -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -skip_last_gasp
-repair_timing -hold -hold_margin 0.01 -max_buffer_percent 12
+repair_timing -setup -setup_margin 10 -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -skip_last_gasp
+repair_timing -hold -hold_margin 10 -max_buffer_percent 12
 detailed_placement
 check_placement -verbose
 global_connect

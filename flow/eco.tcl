@@ -20,8 +20,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.005 -skip_last_gasp
-repair_timing -hold -hold_margin 0.005
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/reports/7_eco_drc.rpt

@@ -6,4 +6,4 @@ if {[info exists ::env(WCT_PICTURE_STAGE)]} {
     set stage $::env(WCT_PICTURE_STAGE)
 }
 read_db $build/$stage.odb
-save_image -width 1200 -display_option {Layers/* false} -display_option {Layers/M4 true} $build/reports/$stage.png
+save_image -width 800 -display_option {Layers/* false} -display_option {Layers/M4 true} $build/reports/$stage.png

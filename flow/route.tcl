@@ -12,8 +12,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.01 -skip_last_gasp
-repair_timing -hold -hold_margin 0.005
+repair_timing -setup -setup_margin 10 -skip_last_gasp
+repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

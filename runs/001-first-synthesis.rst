@@ -61,3 +61,10 @@ layers (``PDN-0179 Unable to repair all channels``), and then stacked vias
 from M5 to M8 under 1.6 um M8 stripes failed on M8's wide-wire spacing. The
 mesh now joins M5 to M8 under 1.0 um stripes placed between the M6 strap
 pairs.
+
+``HAZARD_BANKS`` stays at 8. The count was meant to choose between 6 and 8
+banks to come nearest 50,000 placed cells, but at 8 banks the eight bank
+pipelines are about 7,600 of the 101,442 cells, so no bank count comes near
+50,000. Six or seven banks would also cut the hazard sets to 1,536 or 1,792
+ways for up to 1,024 lines, which floods the 96-entry CAM, and the sustained
+rate is promised at 8 banks only.

@@ -19,3 +19,27 @@ only, so every figure that crosses a macro is an estimate as well.
      - Overflow
      - DRC
      - Standard-cell area (um2)
+   * - :doc:`001-first-synthesis`
+     - synthesis and floorplan
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15,327 (scan flops in)
+   * - :doc:`002-constant-clock-gates`
+     - global placement, checks failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`003-first-placement`
+     - detailed placement
+     - -183
+     - -26.6
+     - -2.3 (ideal clocks)
+     - 0
+     - 
+     - 15,980
