@@ -58,8 +58,8 @@ selected by its plusarg.
      - Two candidate sets in two banks for each line, CAM entries with a
        copy count (sized in R2-6), and the hazard location kept in the ID
        table so that a removal needs no read.
-     - ``test=workload`` (rate and ``CAM_HIGH``), ``test=hazard`` (40
-       writes to one line)
+     - ``test=inflight`` (1,024 writes in flight with ``CAM_HIGH``, and 40
+       writes to one line), ``test=workload`` (rate)
    * - DR-5
      - The completion macro does one read-modify-write a cycle. At the
        peak of 1.88 words a core cycle a small pending buffer fills in
@@ -80,7 +80,7 @@ selected by its plusarg.
        its responses are dropped. Completions for IDs not in flight,
        returns beyond the limit and unexpected acknowledgments are
        dropped or saturated, counted and flagged.
-     - ``test=responses``
+     - ``test=core_reset``
    * - DR-7
      - DIMM 1 has limit 48 with 40 credits out, and the ring writes 16.
        Reloading the counter allows 56 writes against 16 entries, and
@@ -106,8 +106,8 @@ selected by its plusarg.
      - The offset is made by tapping the macro clock pins higher on the
        tree, so it scales with the corner, and the launching flops sit in
        the macro's leaf cluster. The value is set in R2-5.
-     - clock-tree run, reporting the macro clock pins against the mean
-       register arrival at SS and FF and the hold buffers after repair
+     - a clock-tree run with ``scripts/measure_clocks.tcl`` at SS and FF
+       and ``scripts/measure_cells.tcl`` after hold repair, not yet made
    * - DR-10
      - The ring domain has about 200 flops and the ``dfi`` domain about
        1,130, against about 650 a chain, so 16 single-domain chains cannot
@@ -115,7 +115,9 @@ selected by its plusarg.
      - medium
      - 13 core chains balanced within 10%, 2 ``dfi`` chains and 1 ring
        chain of their own lengths. The longest sets the shift time.
-     - scan check on the stitched chains, scan shift simulation
+     - ``scripts/check_floorplan.tcl`` in CI on the stitched chains (13 of
+       1,289 or 1,290 flops, 2 of 474, 1 of 207 in run 003), and
+       ``make scan-shift``, not yet run on the real netlist
    * - R2-1
      - After a core reset the DIMM still answers writes sent before the
        reset. Once it is enabled again, a late completion matches a new
@@ -124,7 +126,7 @@ selected by its plusarg.
      - The DIMM is offline after a core reset, and its responses are
        dropped until it is enabled. It is enabled only after it has
        drained its earlier writes or has been reset.
-     - ``test=responses``
+     - ``test=core_reset``
    * - R2-2
      - A persist command sent as soon as the request transfers reaches
        the DIMM ahead of a covered write that still waits for a credit.
@@ -156,7 +158,7 @@ selected by its plusarg.
      - The offset is planned at 20 ps (5 to 19 ps at FF, 9 to 35 ps at
        SS). Data-path delay covers the rest of the macros' 50 ps hold,
        within the hold-buffer cap.
-     - clock-tree run
+     - a clock-tree run, not yet made
    * - R2-6
      - The overflow CAM was sized from the initial fill (9 lines). With
        completions in random order, 1,024 lines in flight keep about 54
@@ -165,4 +167,22 @@ selected by its plusarg.
      - high
      - 96 CAM entries, which hold the worst case seen with the 8 inserts
        that can be in the bank pipelines.
-     - ``test=workload``
+     - ``test=inflight``
+   * - M-1
+     - One acknowledgment flag a row serves two PERSIST requests of one
+       group, so a second PERSIST completes on the first one's
+       acknowledgment while a write that it covers was never persisted.
+       Found by the message model.
+     - high
+     - Each acknowledgment counts for the oldest PERSIST of its DIMM and
+       group that has none yet, and the scheduler sends a group's next
+       persist command only after the earlier done.
+     - ``test=flush`` (two PERSISTs of one group on every DIMM), ``make
+       model``
+   * - M-2
+     - A PERSIST to an offline DIMM never completes, because its
+       acknowledgment is dropped. Found by the message model.
+     - medium
+     - The scheduler sends persist commands only while the DIMM is
+       online.
+     - ``make model``
