@@ -44,6 +44,29 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Clock muxes one size up, in SLVT
+# The functional side of each clock mux was an AO21x1 in RVT, 62 ps of the
+# core_clk insertion delay at SS. An AO21x2 in SLVT took 34 ps, and the
+# port wire 8 ps more for its larger input, in a clock-tree probe on the
+# placed design (run 009). The port budgets follow the mean register
+# arrival, so the earlier clock moves no budget.
+source $root/flow/scan.tcl
+set mux_master [[ord::get_db] findMaster AO21x2_ASAP7_75t_SL]
+foreach clock_net {clk dfi_clock ring_clock} {
+    set net [$block findNet $clock_net]
+    if {$net eq "NULL"} {
+        error "no clock net $clock_net"
+    }
+    set mux [[net_driver $net] getInst]
+    if {[[$mux getMaster] getName] ne "AO21x1_ASAP7_75t_R"} {
+        error "clock mux [$mux getName] is [[$mux getMaster] getName], not AO21x1_ASAP7_75t_R"
+    }
+    $mux swapMaster $mux_master
+    $mux setPlacementStatus PLACED
+    utl::info FLW 31 "Clock mux [$mux getName] of $clock_net is now [$mux_master getName]."
+}
+
 repair_design
 repair_timing -setup -setup_margin 5 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 5 -max_buffer_percent 8 -verbose
@@ -75,7 +98,8 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-        if {![dict exists $places_before [$inst getName]] || [lindex [dict get $places_before [$inst getName]] 0] ne [$inst getLocation]} {
+        # A resized cell's pins lie elsewhere, even where the cell stays
+        if {![dict exists $places_before [$inst getName]] || [dict get $places_before [$inst getName]] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
             set moved 1
         }
     }

@@ -97,7 +97,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.hash
 route: $(FLOW_DIR)/5_route.odb
 
 # ECO on the routed database
-FLOW_ECO_INPUTS := $(FLOW_DIR)/5_route.odb constraints/func.sdc $(FLOW_SETUP) flow/eco.tcl
+FLOW_ECO_INPUTS := $(FLOW_DIR)/5_route.odb constraints/func.sdc $(FLOW_SETUP) flow/eco.tcl flow/scan.tcl
 $(FLOW_DIR)/5_2_eco.hash: $(FLOW_ECO_INPUTS) FORCE
 	$(call flow_hash,$(FLOW_ECO_INPUTS))
 $(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_2_eco.hash
