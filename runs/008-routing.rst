@@ -23,3 +23,15 @@ The target scripts on ``5_1_grt.odb``, placement wire estimates:
    PASS hold_area: 2517 buffers named hold*, 183.5 um2, 1.12% of 16374.9 um2
    PASS slvt: 13684 of 105936 cells, 12.92% against 25%
    FIGURE utilization_outside_macros_pct 59.53
+
+Second routing attempt
+----------------------
+
+Detailed routing was started again on the same ``5_1_grt.odb`` in the
+next session, on 8 threads. The first iteration ended with 36,155
+violations after 83 minutes, and the second had reached 60% with 27,827
+after another 83 minutes, while two clock-tree probes (run 009) and a
+global-route probe (run 010) shared the machine. At that rate the routing
+would not have ended within the session, so it was stopped. Global routing
+had put 52% of the M2 tracks and 47% of M3 to use, and less than 1% of M7.
+Run 010 moves that demand upward.

@@ -81,5 +81,21 @@ only, so every figure that crosses a macro is an estimate as well.
      - 0
      - +5.0
      - 0
-     - 17,095 in iteration 1
+     - 17,095 in iteration 1; 27,827 in the second attempt, stopped
      - 16,375
+   * - :doc:`009-insertion-probes`
+     - clock trees only, two trials
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`010-layer-adjustment-probe`
+     - global routing only
+     - +6.09 (global route)
+     - 0
+     - +4.79
+     - 0
+     - 
+     - 
