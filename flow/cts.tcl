@@ -133,7 +133,23 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
     -sink_clustering_size 24 \
     -sink_clustering_max_diameter 40 \
     -repair_clock_nets
+
+# Clock muxes back at their ports
+# The tree builder moves each mux to the root of its tree, which left the
+# core_clk port wire 108 um long: 46 ps on the port and 62 ps in the mux at
+# SS (run 009). Each mux goes back next to its port, one size up in SLVT,
+# and the long root wire gets repeaters.
+set mux_master [[ord::get_db] findMaster AO21x2_ASAP7_75t_SL]
+foreach {clock_net port_name} {clk core_clk dfi_clock dfi_clk ring_clock ring_clk} {
+    set mux [[net_driver [$block findNet $clock_net]] getInst]
+    $mux swapMaster $mux_master
+    place_next_to_port $mux $port_name
+}
+detailed_placement
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 60
+detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 

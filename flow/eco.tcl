@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Clock muxes one size up, in SLVT
+# Clock muxes one size up, in SLVT, where the tree stage left them smaller
 # The functional side of each clock mux was an AO21x1 in RVT, 62 ps of the
 # core_clk insertion delay at SS. An AO21x2 in SLVT took 34 ps, and the
 # port wire 8 ps more for its larger input, in a clock-tree probe on the
@@ -59,6 +59,9 @@ foreach clock_net {clk dfi_clock ring_clock} {
         error "no clock net $clock_net"
     }
     set mux [[net_driver $net] getInst]
+    if {[$mux getMaster] eq $mux_master} {
+        continue
+    }
     if {[[$mux getMaster] getName] ne "AO21x1_ASAP7_75t_R"} {
         error "clock mux [$mux getName] is [[$mux getMaster] getName], not AO21x1_ASAP7_75t_R"
     }

@@ -1,9 +1,8 @@
 009 Insertion-delay probes on the clock-tree stage
 ===================================================
 
-Two trial builds of the clock-tree stage (``4_1_cts``) on the placed
-database of run 008, each on 4 threads beside the detailed routing of
-that run, to find where the core_clk insertion delay of 457 ps at SS
+Three trial builds of the clock-tree stage (``4_1_cts``) on the placed
+database of run 008, each on 4 threads beside detailed routing, to find where the core_clk insertion delay of 457 ps at SS
 (run 008, against 350 ps) comes from. Neither trial went on to routing.
 Figures are from ``scripts/measure_clocks.tcl`` on placement wire
 estimates.
@@ -41,12 +40,22 @@ Trial                                                  Skew SS/FF  Insertion   D
 run 008 as built                                       70.0/47.4   456.8/275   
 muxes AO21x2 SLVT, ``-delay_buffer_derate 0``          69.7/47.5   427.2/273   mux kept
 muxes AO21x2 SLVT, ``-no_insertion_delay``             143.4/92.8  428.3/276   rejected
+muxes AO21x2 SLVT, moved back to their ports           69.7/48.2   411.3/261   kept
 =====================================================  ==========  ==========  ==========
 
 * The AO21x2 in SLVT takes the mux from 61.9 to 34.1 ps; its larger input
   adds 8 ps on the port wire, so the gain is about 30 ps at SS. The same
   40 delay buffers were built with ``-delay_buffer_derate 0``, so that
   option does not govern them.
+* The port wire of core_clk was 108 um long, because the tree builder
+  moves each mux to the root of its tree. A fourth build, stopped after
+  the tree, showed the mux beside its port before ``clock_tree_synthesis``
+  and 108 um away after it. With each mux put back beside its port and
+  ``repair_clock_nets -max_wire_length 60`` on the root wire, the port
+  takes about 2 ps, the mux 36 ps and one repeater 30 ps, and the
+  insertion delay falls by 46 ps. Macro offsets missed the window on 3
+  pins at SS and 4 at FF in that trial, against 1 and 2 before, from
+  other tap choices.
 * Without the gates' insertion delay the builder leaves the gated flops
   up to 143 ps apart from the ungated ones and saves no insertion: the
   depth is in the levels, not in the balance.
@@ -54,9 +63,11 @@ muxes AO21x2 SLVT, ``-no_insertion_delay``             143.4/92.8  428.3/276   r
 What follows
 ------------
 
-The mux upsizing needs no new tree: ``flow/eco.tcl`` now swaps the three
-clock muxes on the routed database, since the port budgets follow the
-mean register arrival. The remaining 75 ps or so need fewer levels: one
+The clock-tree stage now puts the muxes back beside their ports, one size
+up, and repeats the root wire. For a database built before that change,
+``flow/eco.tcl`` swaps the three muxes where they stand, since the port
+budgets follow the mean register arrival. The remaining 60 ps or so need
+fewer levels: one
 clock gate a leaf cluster, or gates strong enough to drive their flops
 without a subtree, with the tree rebuilt and routed again. That is not
 done; insertion stays a miss in ``signoff/pending``.
