@@ -10,12 +10,14 @@ and is placed six times on the server chip.
 ![wct after detailed placement, run 005](runs/005-placed-cells.png)
 
 The design is **not signed off**. The RTL is frozen, placed setup at SS is
-within 11 ps of the clock, the clock trees meet their skew at SS, and
-global routing closes setup and hold on its estimates (runs 005 to 007).
-Detailed routing of the mended netlist was still running when this
-record was made (run 008); the ECO, the GDS and the full `signoff run`
-are the next runs. Every open item stands in
-`signoff/pending` with its figure or reason.
+within 11 ps of the clock, the clock trees meet their skew at SS and FF,
+and global routing closes setup and hold on its estimates (runs 005 to
+010). No detailed routing has finished yet: the first two attempts on the
+global routes of run 008 stalled on a crowded M2 (run 008), and routing
+of the global routes of run 010, which move a third of the M2 demand
+upward, was still running when this record was made (run 011). The ECO,
+the GDS and the full `signoff run` come after it. Every open item stands
+in `signoff/pending` with its figure or reason.
 
 ## Targets
 
@@ -28,14 +30,14 @@ are the next runs. Every open item stands in
 | Logic cells, synthesized | at most 150,000 (1.5 x 100,000) | 100,037 | runs/005 |
 | Utilization, cells over the core outside the macros | 56% at the start | 55.4% at the floorplan, 56.5% placed | runs/005 |
 | Setup at SS with OCV, placement estimate | 0 ps or better | -10.35 ps, TNS -0.031 ns (missed) | runs/005 |
-| Setup at SS, global-route estimate | 0 ps or better | +5.6 ps after repair | runs/007 |
-| Hold at FF, global-route estimate | 0 ps or better | +5.0 ps after repair | runs/007 |
-| SLVT cells | at most 25% | 10.7% placed | runs/005 |
-| Global-route overflow | 0 | 0, 30% of resources | runs/007 |
-| Skew among unscheduled sinks, core_clk | at most 80 ps | 69.7 ps at SS, placement wires; FF not measured | runs/006 |
-| Insertion delay, core_clk | at most 350 ps | 469 ps at SS (missed) | runs/006 |
-| Planned macro clock offset, 20 ps early | within 15 ps at SS and FF | 22 of 24 pins at SS (missed on 2); FF not measured | runs/006 |
-| Hold buffers | under 10% of cell area | 2,204 buffers after the tree, +0.7% of design area | runs/006 |
+| Setup at SS, global-route estimate | 0 ps or better | +6.09 ps after repair | runs/010 |
+| Hold at FF, global-route estimate | 0 ps or better | +4.79 ps after repair | runs/010 |
+| SLVT cells | at most 25% | 12.9% after global routing | runs/008 |
+| Global-route overflow | 0 | 0; M2 at 59% and M3 at 55% of their derated tracks | runs/010 |
+| Skew among unscheduled sinks, core_clk | at most 80 ps | 70.0 ps at SS, 47.4 at FF, placement wires | runs/008 |
+| Insertion delay, core_clk | at most 350 ps | 457 ps at SS, 275 at FF (missed); 411 at SS in a trial with the muxes at their ports | runs/008, runs/009 |
+| Planned macro clock offset, 20 ps early | within 15 ps at SS and FF | missed on 2 of 24 pins at SS and 4 at FF | runs/008 |
+| Hold buffers | under 10% of cell area | 2,517 buffers, 1.12% of standard-cell area after global routing | runs/008 |
 | Static IR drop | at most 3% a rail | not measured, no routed design yet | none |
 | Die area, frozen outline | 34,740 um2 | 34,740 um2 | runs/005 |
 
