@@ -437,7 +437,10 @@ Clock tree
 Each functional clock gets a tree of its own, starting at its mux. Among
 the sinks without a planned offset the skew is at most 80 ps, and the
 insertion delay is at most 350 ps with the planned offsets included.
-Clock-tree wire is estimated on M5.
+Clock-tree wire is estimated on M5. Each mux sits beside its clock port
+and drives its tree's root over repeaters, because a mux that the tree
+builder had moved to the root left a 108 um port wire on core_clk (run
+009).
 
 The one planned offset is on the 14 macro clock pins, which are clocked 20
 ps ahead of the mean register arrival. The offset is made by tapping the
@@ -540,7 +543,9 @@ Power
 -----
 
 Cell rails are on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9
-carries the block's VDD and VSS pins. Signals use M1 to M7. The macro
+carries the block's VDD and VSS pins. Signals use M1 to M7. Global
+routing derates M2 and M3 most (0.55 and 0.45) and M5 to M7 least
+(0.15), since a crowded M2 stalled detailed routing (runs 008 and 010). The macro
 supply pins on M4 are reached by a macro grid. The supplies are fed at
 points that model the chip grid above the block, not along each strap, so
 that the drop figure means something: the chip's bumps above the block lie
