@@ -99,3 +99,11 @@ only, so every figure that crosses a macro is an estimate as well.
      - 0
      - 
      - 
+   * - :doc:`011-routing-derated`
+     - detailed routing, unfinished
+     - +6.09 (global route)
+     - 0
+     - +4.79
+     - 0
+     - 22,234 after iteration 0
+     - 
