@@ -17,9 +17,11 @@ Peak memory                      34.5 GB         34.8 GB
 ===============================  ==============  ==============
 
 The derated global routes left 39% fewer violations after the first
-iteration. The time per iteration barely changed, since the router's
-threads were busy only about half the time and probes shared the
-machine. The second iteration had started when this record was made, so
+iteration, but its time barely changed. The eight threads were busy
+throughout in both runs (9 h 48 min of CPU time in 77 minutes here), so
+the first iteration is bound by the number of nets, not by M2. Later
+iterations only reroute around violations, and fewer violations should
+shorten them. The second iteration had started when this record was made, so
 there is no routed database yet. The finish stage, the full sign-off run
 and the target scripts are set to follow it, from the routed database
 without the ECO.
