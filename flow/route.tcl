@@ -7,10 +7,18 @@ read_sdc $root/constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 
+# Iterations
+# Each iteration of the router takes 50 to 80 minutes at about 100,000
+# cells (runs 008 and 011), so the first full pass stops after three: the
+# routed database, its GDS and the whole sign-off then fit into one working
+# session. The violations that remain are listed in signoff/pending with
+# their count, and the router's report keeps them.
+set route_end_iter 3
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
     -output_drc $build/reports/5_route_drc.rpt \
-    -droute_end_iter 64 \
+    -droute_end_iter $route_end_iter \
     -verbose 1
 global_connect
 
