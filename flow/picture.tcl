@@ -14,4 +14,11 @@ set options [list -display_option {Layers/* false}]
 foreach layer $layers {
     lappend options -display_option [list Layers/$layer true]
 }
-save_image -width 1000 {*}$options $build/reports/$stage.png
+# A heat map instead of layers, such as "Estimated Congestion (RUDY)",
+# the wire demand that the placement gives
+set suffix ""
+if {[info exists ::env(WCT_PICTURE_HEATMAP)]} {
+    lappend options -display_option [list "Heat Maps/$::env(WCT_PICTURE_HEATMAP)" true]
+    set suffix _heatmap
+}
+save_image -width 1000 {*}$options $build/reports/$stage$suffix.png

@@ -29,7 +29,7 @@ define flow_run
 	@$(1) > $(FLOW_LOGS)/$(2).log 2>&1 || { rm -f $@; tail -n 40 $(FLOW_LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place ci-checks ci-flow check-floorplan picture picture-final vt-share early cts global-route route finish eco flow-clean FORCE
+.PHONY: synth floorplan place ci-checks ci-flow check-floorplan picture picture-final picture-congestion vt-share early cts global-route route finish eco flow-clean FORCE
 FORCE:
 
 # Synthesis
@@ -133,6 +133,10 @@ picture: $(FLOW_DIR)/3_place.odb
 
 picture-final: $(FLOW_DIR)/6_final.odb
 	$(call flow_run,QT_QPA_PLATFORM=offscreen WCT_PICTURE_STAGE=6_final WCT_PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" $(FLOW_OPENROAD) flow/picture.tcl,picture_final)
+
+# Wire demand of the global-route database as a heat map (RUDY)
+picture-congestion: $(FLOW_DIR)/5_1_grt.odb
+	$(call flow_run,QT_QPA_PLATFORM=offscreen WCT_PICTURE_STAGE=5_1_grt WCT_PICTURE_LAYERS="" WCT_PICTURE_HEATMAP="Estimated Congestion (RUDY)" $(FLOW_OPENROAD) flow/picture.tcl,picture_congestion)
 
 # SLVT share of the newest placed or final database
 FLOW_VT_DB = $(lastword $(wildcard $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/6_final.odb))
