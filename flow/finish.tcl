@@ -9,9 +9,14 @@ open_stage $start
 set_propagated_clock [all_clocks]
 
 # Fillers in the free sites, decaps first
+# The filler placer keeps each gap to the threshold flavour of its
+# neighbours, and stops (DPL-0050) where a flavour has no filler, so every
+# flavour that the design uses gives its own.
 set fillers {}
-foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_L
+foreach flavour $flavours {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_${flavour}
+    }
 }
 filler_placement $fillers
 global_connect
