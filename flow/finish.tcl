@@ -6,6 +6,9 @@ if {[info exists ::env(WCT_FINISH_FROM)]} {
     set start $::env(WCT_FINISH_FROM)
 }
 open_stage $start
+# Port budgets follow the built tree (constraints, Clocks and ports)
+set ::clock_tree_built 1
+read_sdc $root/constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 # Fillers in the free sites, decaps first

@@ -8,11 +8,12 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 
 # Iterations
-# Each iteration of the router takes 50 to 80 minutes at about 100,000
-# cells (runs 008 and 011), so the first full pass stops after three: the
-# routed database, its GDS and the whole sign-off then fit into one working
-# session. The violations that remain are listed in signoff/pending with
-# their count, and the router's report keeps them.
+# The router counts its iterations from 0, so an end of 3 runs four. On 13
+# threads they took 22, 34, 24 and 13 minutes and left 34,391, 5,018, 3,767
+# and 129 violations (run 012). The first full pass stops there, so that the
+# routed database, its GDS and the whole sign-off fit into one working
+# session; the violations left are listed in signoff/pending with their
+# count, and the router's report keeps them.
 set route_end_iter 3
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
