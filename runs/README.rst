@@ -107,3 +107,11 @@ only, so every figure that crosses a macro is an estimate as well.
      - 0
      - 22,234 after iteration 0
      - 
+   * - :doc:`012-first-full-pass`
+     - routed, GDS, whole sign-off run; ECO stopped
+     - -40.3 (sign-off, routed)
+     - -0.46
+     - -2.2 at FF (func); -247 at SS (shift)
+     - 0
+     - 129 after iteration 3
+     - 16,363
