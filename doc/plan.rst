@@ -567,6 +567,14 @@ lists them). The drop limit is 3% of the supply on each rail.
 The standard-cell power comes from the activity of the sustained workload
 run of the testbench.
 
+The first routed run (run 012) read 0.113 W, 3.25 W/mm2 over the die,
+and a static drop of 20% on each rail: 31 mV in the middle of the die and
+up to 145 mV beside the macros, against 21 mV. This grid has no M7 straps,
+and each M5 strap joins M8 through a single via stack, which also leaves a
+0.99 um high piece of M6 that breaks M6.W.2. The next floorplan gives the
+grid M7 straps, joins the layers one to the next, and spreads the straps
+over and beside the macros more densely, judged by the drop at sign-off.
+
 Timing exceptions
 -----------------
 

@@ -7,17 +7,17 @@ in flight, and reports when a write group is flushed or persisted. The block
 is one flat level, `wct`, hardened on ASAP7 at 850 MHz with 14 SRAM macros,
 and is placed six times on the server chip.
 
-![wct after detailed placement, run 005](runs/005-placed-cells.png)
+![wct routed, M2 to M7, run 012](runs/012-final.png)
 
-The design is **not signed off**. The RTL is frozen, placed setup at SS is
-within 11 ps of the clock, the clock trees meet their skew at SS and FF,
-and global routing closes setup and hold on its estimates (runs 005 to
-010). No detailed routing has finished yet: the first two attempts on the
-global routes of run 008 stalled on a crowded M2 (run 008), and routing
-of the global routes of run 010, which move a third of the M2 demand
-upward, was still running when this record was made (run 011). The ECO,
-the GDS and the full `signoff run` come after it. Every open item stands
-in `signoff/pending` with its figure or reason.
+The design is **not signed off**. Run 012 took it from the committed files
+to a routed database and a GDS and ran the whole sign-off on it, in both
+modes; the figures below come from that run, on the flow of commits
+f33ca05 (to detailed routing) and 7dcfa66 (finish). It fails sign-off:
+the router stopped after four iterations with 129 violations, the ECO on
+the routed database was stopped because its router started the whole die
+again, setup at SS misses by 40 ps and hold in shift mode by 247 ps, and
+the power grid drops 20% against 3%. Every open item stands in
+`signoff/pending` with its figure or reason, and runs/012 records the run.
 
 ## Targets
 
@@ -27,24 +27,28 @@ in `signoff/pending` with its figure or reason.
 | Lookups taken, sustained, 8 banks | at least 1,500 a kcycle | 1,500 a kcycle | bench `test=workload` |
 | Lookup latency without conflicts | at most 6 cycles | at most 6 in the directed cases | bench `test=hazard` |
 | Writes in flight | 1,024 | 1,024, CAM high-water 73 of 96 | bench `test=inflight` |
-| Logic cells, synthesized | at most 150,000 (1.5 x 100,000) | 100,037 | runs/005 |
-| Utilization, cells over the core outside the macros | 56% at the start | 55.4% at the floorplan, 56.5% placed | runs/005 |
-| Setup at SS with OCV, placement estimate | 0 ps or better | -10.35 ps, TNS -0.031 ns (missed) | runs/005 |
-| Setup at SS, global-route estimate | 0 ps or better | +6.09 ps after repair | runs/010 |
-| Hold at FF, global-route estimate | 0 ps or better | +4.79 ps after repair | runs/010 |
-| SLVT cells | at most 25% | 12.9% after global routing | runs/008 |
-| Global-route overflow | 0 | 0; M2 at 59% and M3 at 55% of their derated tracks | runs/010 |
-| Skew among unscheduled sinks, core_clk | at most 80 ps | 70.0 ps at SS, 47.4 at FF, placement wires | runs/008 |
-| Insertion delay, core_clk | at most 350 ps | 457 ps at SS, 275 at FF (missed); 411 at SS in a trial with the muxes at their ports | runs/008, runs/009 |
-| Planned macro clock offset, 20 ps early | within 15 ps at SS and FF | missed on 2 of 24 pins at SS and 4 at FF | runs/008 |
-| Hold buffers | under 10% of cell area | 2,517 buffers, 1.12% of standard-cell area after global routing | runs/008 |
-| Static IR drop | at most 3% a rail | not measured, no routed design yet | none |
-| Die area, frozen outline | 34,740 um2 | 34,740 um2 | runs/005 |
+| Logic cells, synthesized | at most 150,000 (1.5 x 100,000) | 100,037; 92,430 by the sign-off's count, buffers and ties aside | runs/012 |
+| Utilization, cells over the core outside the macros | 56% at the start | 55.4% at the floorplan, 59.5% in the final database | runs/012 |
+| Setup at SS, routed and extracted | 0 ps or better | -40.3 ps, 42 endpoints, TNS -0.46 ns (missed; the ECO met it but was stopped) | runs/012 |
+| Hold at FF, routed and extracted | 0 ps or better | -2.2 ps in func mode; -247 ps in shift mode at SS (missed) | runs/012 |
+| Setup and hold, global-route estimate | 0 ps or better | +5.01 ps and +5.00 ps after repair | runs/012 |
+| Detailed routing | no violation | 129 after four iterations; 89 in the sign-off's routing check, 8 shorts (missed) | runs/012 |
+| SLVT cells | at most 25% | 12.96% | runs/012 |
+| Global-route overflow | 0 | 0; M2 at 59% and M3 at 55% of their derated tracks | runs/012 |
+| Skew among unscheduled sinks, core_clk | at most 80 ps | 84.3 ps at SS (missed), 60.6 at FF | runs/012 |
+| Insertion delay, core_clk | at most 350 ps | 414.6 ps at SS (missed), 267.4 at FF | runs/012 |
+| Planned macro clock offset, 20 ps early | within 15 ps at SS and FF | missed on 2 of 24 pins at SS and 5 at FF | runs/012 |
+| Hold buffers | under 10% of cell area | 2,330 buffers, 1.04% of standard-cell area | runs/012 |
+| Static IR drop | at most 3% a rail | 20.1% on VDD, 20.7% on VSS (missed) | runs/012 |
+| Scan shift through every chain | every chain | 16 chains, 17,984 flops | runs/012 |
+| Die area, frozen outline | 34,740 um2 | 34,740 um2 | runs/012 |
 
-Timing figures are estimates from placement or global-route wires at SS,
-and every path through a macro rests on its typical-only view with a 10%
-derate, so they are estimates. The cell count is twice the plan's estimate
-of about 50,000, mostly in the 96-entry overflow CAM and the replay queue.
+Timing figures are from the sign-off's own extraction of the routed
+design, except the global-route row. Every path through a macro, the
+power and the IR drop rest on the macros' typical-only views, with a 10%
+derate on timing, so they are estimates. The cell count is twice the
+plan's estimate of about 50,000, mostly in the 96-entry overflow CAM and
+the replay queue.
 
 ## RTL freeze
 
@@ -97,6 +101,7 @@ it stands.
 | `make cts` | clock trees and macro taps (`4_1_cts`), scan reorder and hold repair (`4_cts`) |
 | `make global-route`, `route` | global routing with setup and hold repair (`5_1_grt`), detailed routing (`5_route`) |
 | `make eco`, `finish` | ECO on the routed database (`5_2_eco`), fill, GDS, DEF, netlist and SPEF (`6_final`) |
+| `make picture`, `picture-final`, `picture-congestion` | layout pictures of the placed and final databases, and the wire-demand heat map of the global routes |
 | `make bench` | every bench run outside sign-off |
 | `make bench-banks6` | the bench at six hazard banks |
 | `make reset-x` | four-state reset simulation in Icarus |
