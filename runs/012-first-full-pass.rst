@@ -181,10 +181,11 @@ parasitics of this run; ``make scan-shift`` on the final database:
    PASS scan_shift: 16 chains, 17984 flops, 2846 edges
 
 The insertion at SS includes three delay buffers at the root of the
-register tree, 75 ps, which the tree builder adds when it balances the
-register tree against the other branches of the clock root. Less those,
-it would be about 340 ps, if the other branches allow it; they are the
-next thing to trace in the clock-tree stage. ``make reset-x`` passed.
+tree of ungated registers, 75 ps. The tree builder's latency balancing
+(CTS-0036, 36 delay buffers on core_clk) adds them so that the ungated
+registers are clocked as late as those behind the 384 clock gates. The
+insertion is therefore set by the gated branches, the gate and the tree
+below it; a shallower gated branch shortens every path by the same. ``make reset-x`` passed.
 
 ``make measure-selftest`` was running on this database when the record was
 written.
