@@ -187,8 +187,9 @@ registers are clocked as late as those behind the 384 clock gates. The
 insertion is therefore set by the gated branches, the gate and the tree
 below it; a shallower gated branch shortens every path by the same. ``make reset-x`` passed.
 
-``make measure-selftest`` was running on this database when the record was
-written.
+``make measure-selftest`` on this database passed its 15 expectations:
+each target script and the scan shift fail on their bad inputs and pass
+on the good ones.
 
 Layout
 ------

@@ -115,3 +115,11 @@ only, so every figure that crosses a macro is an estimate as well.
      - 0
      - 129 after iteration 3
      - 16,363
+   * - :doc:`013-grid-probe`
+     - power-grid probe on the placed database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

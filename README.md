@@ -123,7 +123,7 @@ A stage is rebuilt when the content of its inputs changes, not their dates.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the Tcl flow, a file a stage |
 | `scripts/` | target scripts, floorplan check, CAM sizing |
-| `tests/` | scan shift bench, cases and fixtures |
+| `tests/` | scan shift bench, cases, fixtures and probes |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `doc/` | the specification, the interface, the review table, integration notes |
 | `runs/` | a table of the runs and a record of each run that decided something |
