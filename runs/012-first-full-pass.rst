@@ -97,8 +97,9 @@ Sign-off
 --------
 
 The whole run took 47 minutes on 12 cores and ended SIGNOFF FAIL
-(excerpt in ``012-signoff.txt``, figures in ``signoff.csv``, written with
-``--record``). Lock, design, bench, coverage, mutants and size passed;
+(excerpt in ``012-signoff.txt``; the whole report, as signoff wrote it to
+``build/signoff/wct/report.json``, in ``012-signoff-report.json``; figures
+in ``signoff.csv``, written with ``--record``). Lock, design, bench, coverage, mutants and size passed;
 frozen, rebuilt, levels and faults had nothing to judge. Gatesim, equiv,
 rtl, structure, crossings, placement, macros, grid, antenna, power,
 corners, parasitics, clocks, sdc, constrained and exceptions passed every
