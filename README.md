@@ -91,7 +91,9 @@ insertion delay, planned offsets, hold-buffer area, SLVT share,
 utilization), `make scan-shift`, `make measure-selftest` and `make
 reset-x`. With one flat level
 there is no flat-timing script to write: sign-off times the whole design as
-it stands.
+it stands. Run 012 took these steps one by one, but for the ECO: its
+router started the whole die again and was stopped, and the run finished
+from the routed database with `make finish FLOW_FINISH_FROM=5_route`.
 
 ## Other targets
 
