@@ -123,3 +123,11 @@ only, so every figure that crosses a macro is an estimate as well.
      - 
      - 
      - 
+   * - :doc:`014-clock-gate-probe`
+     - clock trees only, probe
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
