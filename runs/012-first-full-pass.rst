@@ -184,7 +184,7 @@ parasitics of this run; ``make scan-shift`` on the final database:
 The insertion at SS includes three delay buffers at the root of the
 tree of ungated registers, 75 ps. The tree builder's latency balancing
 (CTS-0036, 36 delay buffers on core_clk) adds them so that the ungated
-registers are clocked as late as those behind the 384 clock gates. The
+registers are clocked as late as those behind the clock gates. The
 insertion is therefore set by the gated branches, the gate and the tree
 below it; a shallower gated branch shortens every path by the same. ``make reset-x`` passed.
 
