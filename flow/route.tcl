@@ -1,7 +1,7 @@
 # Detailed routing, signals on M2 to M7, from the global routes
 
 source [file join [file dirname [info script]] setup.tcl]
-open_stage 5_1_grt
+open_stage 5_1_2_grt
 set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
 set_propagated_clock [all_clocks]

@@ -89,10 +89,17 @@ $(FLOW_DIR)/5_1_grt.hash: $(FLOW_GRT_INPUTS) FORCE
 	$(call flow_hash,$(FLOW_GRT_INPUTS))
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.hash
 	$(call flow_run,$(FLOW_OPENROAD) flow/global_route.tcl,5_1_grt)
-global-route: $(FLOW_DIR)/5_1_grt.odb
+
+# Fresh global route and a last repair
+FLOW_GRT_REPAIR_INPUTS := $(FLOW_DIR)/5_1_grt.odb $(FLOW_SDC) $(FLOW_SETUP) flow/global_route_repair.tcl
+$(FLOW_DIR)/5_1_2_grt.hash: $(FLOW_GRT_REPAIR_INPUTS) FORCE
+	$(call flow_hash,$(FLOW_GRT_REPAIR_INPUTS))
+$(FLOW_DIR)/5_1_2_grt.odb: $(FLOW_DIR)/5_1_2_grt.hash
+	$(call flow_run,$(FLOW_OPENROAD) flow/global_route_repair.tcl,5_1_2_grt)
+global-route: $(FLOW_DIR)/5_1_2_grt.odb
 
 # Detailed routing
-FLOW_ROUTE_INPUTS := $(FLOW_DIR)/5_1_grt.odb $(FLOW_SDC) $(FLOW_SETUP) flow/route.tcl
+FLOW_ROUTE_INPUTS := $(FLOW_DIR)/5_1_2_grt.odb $(FLOW_SDC) $(FLOW_SETUP) flow/route.tcl
 $(FLOW_DIR)/5_route.hash: $(FLOW_ROUTE_INPUTS) FORCE
 	$(call flow_hash,$(FLOW_ROUTE_INPUTS))
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.hash
@@ -138,8 +145,8 @@ picture-final: $(FLOW_DIR)/6_final.odb
 	$(call flow_run,QT_QPA_PLATFORM=offscreen WCT_PICTURE_STAGE=6_final WCT_PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" $(FLOW_OPENROAD) flow/picture.tcl,picture_final)
 
 # Wire demand of the global-route database as a heat map (RUDY)
-picture-congestion: $(FLOW_DIR)/5_1_grt.odb
-	$(call flow_run,QT_QPA_PLATFORM=offscreen WCT_PICTURE_STAGE=5_1_grt WCT_PICTURE_LAYERS="" WCT_PICTURE_HEATMAP="Estimated Congestion (RUDY)" $(FLOW_OPENROAD) flow/picture.tcl,picture_congestion)
+picture-congestion: $(FLOW_DIR)/5_1_2_grt.odb
+	$(call flow_run,QT_QPA_PLATFORM=offscreen WCT_PICTURE_STAGE=5_1_2_grt WCT_PICTURE_LAYERS="" WCT_PICTURE_HEATMAP="Estimated Congestion (RUDY)" $(FLOW_OPENROAD) flow/picture.tcl,picture_congestion)
 
 # SLVT share of the newest placed or final database
 FLOW_VT_DB = $(lastword $(wildcard $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/6_final.odb))
