@@ -26,7 +26,7 @@ BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j
 # The kit's clock gate model, read where it lies
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: bench bench-banks6 bench-seeds reset-x
+.PHONY: bench bench-banks6 bench-seeds bench-reset-seeds reset-x
 
 $(BENCH_DIR)/banks8/V$(BENCH_TOP): $(BENCH_DEPS) rtl/wct.f $(BENCH_RTL)
 	@mkdir -p $(@D)
@@ -66,6 +66,12 @@ BENCH_SEEDS ?= 40
 
 bench-seeds: $(BENCH_DIR)/banks8/V$(BENCH_TOP) scripts/bench_seeds.sh
 	scripts/bench_seeds.sh $(BENCH_DIR)/banks8/V$(BENCH_TOP) $(BENCH_DIR)/seeds $(BENCH_SEEDS) $(BENCH_JOBS)
+
+# The reset test over seeds 1 to RESET_SEEDS
+RESET_SEEDS ?= 200
+
+bench-reset-seeds: $(BENCH_DIR)/banks8/V$(BENCH_TOP) scripts/bench_reset_seeds.sh
+	scripts/bench_reset_seeds.sh $(BENCH_DIR)/banks8/V$(BENCH_TOP) $(BENCH_DIR)/reset_seeds $(RESET_SEEDS) $(BENCH_JOBS)
 
 reset-x: tb/reset_x_tb.sv rtl/wct.f $(BENCH_RTL)
 	@mkdir -p $(BENCH_DIR)
