@@ -34,5 +34,7 @@ signoff: finish
 	$(MAKE) views
 	$(MAKE) -k full-signoff measure scan-shift measure-selftest reset-x views-check
 
+# SIGNOFF_ARGS=--record adds the verdict to runs/signoff.csv
+SIGNOFF_ARGS ?=
 full-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

@@ -85,11 +85,11 @@ constraints, illegal macros and unconnected supplies, `signoff run --early`
 on the placed database, the floorplan and scan check on the legalized
 placement, and the four-state reset simulation. The function sign-off
 and the reset simulation run beside synthesis and placement (`make -j4`,
-7 threads each). The last clean clone timed, before that change and
-before the closure RTL, took 29 minutes; the parallel form has not yet
-been timed on a clean clone, and global placement of the larger netlist
-alone took 27 minutes on 11 threads in run 019, so the 20 minutes aimed
-at are not met.
+7 threads each). A clean clone of commit 0634579 passed in CI in 2,001
+seconds (33 minutes) against the 20 minutes aimed at: synthesis alone
+takes 5.5 minutes on one thread, and timing-driven global placement and
+detailed placement of the 115,000 cells most of the rest (stage times in
+runs/019).
 
 ## Sign-off
 
@@ -124,6 +124,7 @@ itself.
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
 | `make measure-selftest` | runs the target scripts, the scan shift and the view check on bad inputs, each of which must fail (about 30 minutes) |
 | `make bench-seeds` | the workload on 40 seeds, with the minimum and median of writes and lookups a kcycle |
+| `make bench-reset-seeds` | the reset test on 200 seeds; every seed must pass |
 | `make views` | GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF and the SDC of each mode, in `build/wct/handoff` |
 | `make views-check` | compares each Liberty view with the block's own timing at its corner |
 | `make skew-plan SKEW_PLAN_RUN=NNN` | writes the achieved columns of the clock plan (`doc/skew_plan.rst`) from the measure results |
