@@ -171,3 +171,11 @@ only, so every figure that crosses a macro is an estimate as well.
      - 0
      - 0
      - 18,149
+   * - :doc:`020-global-route-repair`
+     - global route repaired again (``5_1_2_grt``); cut off in detailed routing
+     - +28.8 (global route)
+     - 0
+     - +10.0 (flow.sdc, SS)
+     - 0
+     - 
+     - 23,934 with the macros
