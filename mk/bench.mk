@@ -12,9 +12,10 @@ BENCH_RTL = $(shell cat rtl/wct.f) rtl/models/fakeram_256x64.v rtl/models/fakere
 
 # The same runs as the bench entry of design.json, a run a word, with
 # commas between the plusargs of one run. The sign-off takes twelve runs at
-# most, so later cases join the run of their subject: removal_peak in
-# responses, lookup_replay in hazard, reset_cdc in core_reset and
-# dfi_reset, reset_pairs in resets. Each also runs alone by its own name.
+# most, so later cases join the run of their subject: removal_peak and
+# removal_sets in responses, persist_queue in flush, lookup_replay in
+# hazard, reset_cdc in core_reset and dfi_reset, reset_pairs in resets.
+# Each also runs alone by its own name.
 BENCH_RUNS := test=workload test=inflight test=hazard test=flush test=responses \
 	test=credits test=core_reset test=dfi_reset test=ring_reset test=resets,seed=3 \
 	test=random,seed=1 test=random,seed=2
