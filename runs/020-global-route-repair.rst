@@ -97,7 +97,7 @@ BUFx12 stages at 40 to 60 ps each with 24 sinks a leaf buffer. The ungated
 tree also keeps a delay buffer (``delaybuf_66``, 24 ps) and a root buffer
 (21 ps) that the clock-tree stage put in because the placement estimate
 showed the ungated tree only 9 ps later than the gated one (its threshold
-is 10 ps); routed, the ungated tree leads by 15 ps instead. The clock cells
+is 10 ps); routed, the ungated tree is 15 ps later instead. The clock cells
 did not move between the tree stage and the final database, so
 legalization did not cause the tail. The same tail costs the worst setup
 path about 90 ps of launch clock. The fix needs the clock-tree stage run

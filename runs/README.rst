@@ -179,3 +179,11 @@ only, so every figure that crosses a macro is an estimate as well.
      - 0
      - 
      - 23,934 with the macros
+   * - :doc:`021-rebuild`
+     - rebuilt from synthesis, routed to no violation, GDS, views, sign-off (rtl check unfinished); ECO stopped
+     - +3.6 (sign-off, routed)
+     - 0
+     - +0.6 (FF, both modes)
+     - 0
+     - 0
+     - 18,177

@@ -7,21 +7,20 @@ in flight, and reports when a write group is flushed or persisted. The block
 is one flat level, `wct`, hardened on ASAP7 at 850 MHz with 14 SRAM macros,
 and is placed six times on the server chip.
 
-![wct routed, M2 to M7, run 019](runs/019-final.png)
+![wct routed, M2 to M7, run 021](runs/021-final.png)
 
-The design is **not signed off**. Run 019 took it from the committed files
-of commit 7b11764 (RTL and flow) to a routed database, a GDS and the
-hand-off views, and ran the whole sign-off on it in both modes; the
-figures below come from that run. Detailed routing converged to no
-violation, and routing, DRC, LVS, IR drop, hold in both modes, the
-crossings, equivalence, mutants and the rebuilt views pass. Open: setup at
-SS misses by 111 ps on 54 endpoints and slew on 368 pins, both on nets
-that the hold buffers' legalization stretched at global route (the flow
-now repairs both again after the hold buffers, not yet run), the ECO
-stage was not run, one gate-level reset run fails from random starts,
-and core_clk misses its insertion and skew targets at SS. The sign-off's
-rtl check was still running when these figures were taken. Every open
-item stands in `signoff/pending`, and runs/019 records the run.
+The design is **not signed off**. Run 021 rebuilt it from the committed
+files of commit 69a8da4 (RTL and flow) on an empty build folder, routed it
+to no violation, wrote the GDS and the hand-off views, and ran the whole
+sign-off on it in both modes; the figures below come from that run. Setup
+and hold are met at every corner in both modes, and routing, DRC, LVS, IR
+drop, the crossings, equivalence, mutants and the rebuilt views pass.
+Open: slew over 320 ps on six routed nets (190 pins at SS), which the ECO
+stage buffers but whose router the run did not have time for, so the
+design was finished from the routed database; one gate-level reset run
+fails from random starts; core_clk misses its insertion and skew targets
+at SS; lookups fall below 1,500 a kcycle on some workload seeds. Every open
+item stands in `signoff/pending`, and runs/021 records the run.
 
 ## Targets
 
@@ -31,22 +30,22 @@ item stands in `signoff/pending`, and runs/019 records the run.
 | Lookups taken, sustained, 8 banks | at least 1,500 a kcycle | 1,500 on the sign-off seed; below 1,500 on 17 of 40 seeds, minimum 1,494.0 (missed) | bench `test=workload` |
 | Lookup latency without conflicts | at most 6 cycles | at most 6 in the directed cases, replay queue busy included | bench `test=hazard` |
 | Writes in flight | 1,024 | 1,024, CAM high-water 72 of 96 | bench `test=inflight` |
-| Logic cells, synthesized | at most 150,000 (1.5 x 100,000) | 115,317 | runs/019 |
-| Utilization, cells over the core outside the macros | 56% at the start | 61.6% at the floorplan on the frozen outline (over), 66.0% in the final database | runs/019 |
-| Setup at SS, routed and extracted | 0 ps or better | -110.9 ps, 54 endpoints, TNS -1.39 ns (missed) | runs/019 |
-| Hold, both modes, SS and FF, routed and extracted | 0 ps or better | met | runs/019 |
-| Detailed routing | no violation | 0 after six iterations (107.7 minutes on 13 threads) | runs/019 |
-| DRC and LVS | clean | clean (DRC on the sign-off's windows) | runs/019 |
-| Slew at SS | at most 320 ps | 368 pins over, worst 558 ps (missed) | runs/019 |
-| SLVT cells | at most 25% | 12.42% | runs/019 |
-| Global-route overflow | 0 | 0; M2 at 64% and M3 at 57% of their derated tracks | runs/019 |
-| Skew among unscheduled sinks, core_clk | at most 80 ps | 104.1 ps at SS (missed), 77.2 at FF | runs/019 |
-| Insertion delay, core_clk | at most 350 ps | 392.8 ps at SS (missed), 257.8 at FF | runs/019 |
-| Planned macro clock offset, 20 ps early | within 15 ps at SS and FF | 23 of 24 pins at SS (bank 0 wclk 39.6 ps), 24 of 24 at FF | runs/019 |
-| Hold buffers | under 10% of cell area | 3,691 buffers, 1.48% of standard-cell area | runs/019 |
-| Static IR drop | at most 3% a rail | 2.53% on VDD, 1.84% on VSS | runs/019 |
-| Scan shift through every chain | every chain | 16 chains, 19,940 flops | runs/019 |
-| Die area, frozen outline | 34,740 um2 | 34,740 um2 | runs/019 |
+| Logic cells, synthesized | at most 150,000 (1.5 x 100,000) | 115,317 | runs/019 (same synthesis in run 021) |
+| Utilization, cells over the core outside the macros | 56% at the start | 61.6% at the floorplan on the frozen outline (over), 66.1% in the final database | runs/019 and runs/021 |
+| Setup at SS, routed and extracted | 0 ps or better | +3.6 ps (met); +261 ps at TT, +351 ps at FF | runs/021 |
+| Hold, both modes, SS and FF, routed and extracted | 0 ps or better | met; worst +0.6 ps at FF in both modes | runs/021 |
+| Detailed routing | no violation | 0 after six iterations (113.5 minutes on 13 threads) | runs/021 |
+| DRC and LVS | clean | clean (DRC on the sign-off's windows) | runs/021 |
+| Slew at SS | at most 320 ps | 190 pins over on six nets, worst 420 ps (missed; ECO not run) | runs/021 |
+| SLVT cells | at most 25% | 12.44% | runs/021 |
+| Global-route overflow | 0 | 0; M2 at 64% and M3 at 57% of their derated tracks | runs/021 |
+| Skew among unscheduled sinks, core_clk | at most 80 ps | 104.2 ps at SS (missed), 77.4 at FF | runs/021 |
+| Insertion delay, core_clk | at most 350 ps | 392.2 ps at SS (missed), 257.4 at FF | runs/021 |
+| Planned macro clock offset, 20 ps early | within 15 ps at SS and FF | 23 of 24 pins at SS (bank 0 wclk 38.6 ps), 24 of 24 at FF | runs/021 |
+| Hold buffers | under 10% of cell area | 3,804 buffers, 1.53% of standard-cell area | runs/021 |
+| Static IR drop | at most 3% a rail | 2.52% on VDD, 1.84% on VSS | runs/021 |
+| Scan shift through every chain | every chain | 16 chains, 19,940 flops | runs/021 |
+| Die area, frozen outline | 34,740 um2 | 34,740 um2 | runs/021 |
 
 Timing figures are from the sign-off's own extraction of the routed
 design. Every path through a macro, the power and the IR drop rest on the
