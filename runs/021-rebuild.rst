@@ -155,7 +155,10 @@ pending row ``wct:slack`` had nothing left under it and was removed.
 The project's own scripts ran on the same database: ``make measure``
 (clocks below), ``make scan-shift`` (16 chains, 19,940 flops, 19.7
 minutes), ``make reset-x`` (pass) and ``make views-check``.
-``make measure-selftest`` was not run.
+``make measure-selftest`` was not run. The view check passes at SS
+(every port group within 4.48 ps) and fails at FF on two outputs, whose
+clock-to-output the view gives early by 5.0 ps (sch_fl_ready[1]) and 5.5
+ps (sch_grant_valid) against the 5 ps allowed.
 
 .. list-table:: Clocks, ``make measure`` on run 021
    :header-rows: 1
