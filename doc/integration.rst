@@ -10,8 +10,8 @@ what the chip needs to place, connect, time, start and test the six
 copies.
 
 Every figure below comes from run 012, the first routed database, unless
-it names another run. Run 012 is not signed off (see Open items), and
-every figure that runs through a macro rests on the macros' typical-only
+it names another run; the clock figures and the open items come from run
+021. No run is signed off yet (see Open items), and every figure that runs through a macro rests on the macros' typical-only
 timing views, so such figures are estimates.
 
 Clocks
@@ -33,42 +33,42 @@ the block, from a clock mux beside its pin that selects ``scan_clk`` when
 
 The chip's clock trees must be balanced to the insertion delay inside the
 block. The table gives it as ``make measure-clocks`` measured it on the
-final database of run 012 with the sign-off's parasitics, with 5% on-chip
+final database of run 021 with the sign-off's parasitics, with 5% on-chip
 variation: the mean arrival at the registers, which the port budgets count
 from, and the latest arrival at any register or macro clock pin.
 
-.. list-table:: Insertion delay inside the block, run 012
+.. list-table:: Insertion delay inside the block, run 021
    :header-rows: 1
 
    * - Clock
-     - Registers
+     - Sinks
      - Mean at SS (ps)
      - Latest at SS (ps)
      - Mean at FF (ps)
      - Latest at FF (ps)
    * - ``core_clk``
-     - 16,835
-     - 374.6
-     - 414.6
-     - 236.9
-     - 267.4
+     - 18,791
+     - 331.7
+     - 392.2
+     - 208.0
+     - 257.4
    * - ``dfi_clk``
      - 950
-     - 210.6
-     - 217.8
-     - 127.8
-     - 133.1
+     - 175.8
+     - 191.6
+     - 108.7
+     - 126.2
    * - ``ring_clk``
      - 211
-     - 162.1
-     - 168.0
-     - 99.1
-     - 101.5
+     - 133.3
+     - 137.9
+     - 82.0
+     - 84.8
 
 The latest ``core_clk`` arrival at SS is over the specification's 350 ps
 (see Open items). In scan shift ``scan_clk`` reaches the latest flop after
-578.2 ps at SS and 361.5 ps at FF, with 330.9 ps of skew at SS between the
-short ring tree and the core tree, measured on the same database. The skew
+418.3 ps at SS and 280.1 ps at FF, with 104.2 ps of skew at SS, measured on
+the same database. The skew
 plan's achieved figures are in :doc:`skew_plan`. The Liberty views give the
 same trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
 clock pin, without on-chip variation (see Hand-off views).
@@ -471,51 +471,51 @@ synchronizers are on no chain.
 Open items
 ----------
 
-Run 012 is not signed off, and the chip should plan for the items below.
-The block's own list of open items gives each with its figure.
+Run 021 is not signed off, and the chip should plan for the items below.
+The block's own list of open items gives each with its figure. Where a row
+names run 012, its figure was not measured again.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - What integration sees
-   * - Routing and layout
-     - 129 router violations left after four iterations, 129 M6.W.2 markers
-       at the power grid's via stacks, and 8 shorts in LVS. The GDS of run
-       012 is not clean and must not be merged for tape-out.
-   * - Setup in functional mode
-     - -40.3 ps at SS on 42 endpoints, the worst inside the replay queue.
-   * - Hold in scan shift
-     - -247 ps between the ring and core trees, -62 ps of removal at
-       ``ring_rst_n`` and -148 ps of output hold at ``ring_out_valid``, all
-       against ``scan_clk``.
-   * - Clock insertion and skew
-     - ``core_clk`` insertion 414.6 ps and skew 84.3 ps at SS, against 350
-       and 80 ps. Two macro offsets at SS and five at FF lie outside their
-       window.
    * - Slew
-     - 56 pins over the 320 ps limit at SS and 22 at FF, the worst 435 ps at
-       a scan input.
+     - 190 pins over the 320 ps limit at SS and 180 at FF, the worst 437 ps
+       at FF, on six nets that the ECO stage buffers. Run 021 was finished
+       without that stage, so its GDS and views carry the six nets as
+       routed.
+   * - Clock insertion and skew
+     - ``core_clk`` insertion 392.2 ps and skew 104.2 ps at SS, against 350
+       and 80 ps. The write clock of hazard bank 0 is 38.6 ps early at SS,
+       outside its 20 +/- 15 ps window; every other macro offset is inside
+       it at SS and FF.
+   * - Gate-level reset run
+     - The final netlist fails one reset sequence of the testbench from
+       three of four random start states (a FLUSH that never completes).
+       Until its cause is known, the chip should assume that a reset in
+       mid-traffic can leave a flush request waiting until the next core
+       reset.
    * - Static IR drop
-     - 20.1% on VDD and 20.7% on VSS against 3%, with the feed points
-       above. The grid will change, and with it the M8 and M9 straps and
-       the supply pins of the LEF.
+     - 2.52% on VDD and 1.84% on VSS inside the block at the feed points
+       above (run 021, an estimate on the macros' typical views). The
+       chip's own drop adds to it.
    * - Liberty views and on-chip variation
      - The views leave out the 5% on-chip variation and the 10% macro
-       derate. Against the block's sign-off timing they give up to 37.4 ps
-       more slack at SS and 23.0 ps at FF, so each copy's ports need that
-       margin at the chip, or the chip's own derate on the model.
+       derate. Against the block's sign-off timing they gave up to 37.4 ps
+       more slack at SS and 23.0 ps at FF in run 012, so each copy's ports
+       need that margin at the chip, or the chip's own derate on the model.
    * - Early clock-to-output
-     - The views give each output its late arrival only. The earliest
-       output change of the block comes up to 39.0 ps sooner at SS and 19.8
-       ps at FF without on-chip variation, and 72.0 ps and 39.5 ps with it,
-       so the chip's hold checks at the block's outputs need that margin.
+     - The views give each output its late arrival only. In run 012 the
+       earliest output change of the block came up to 39.0 ps sooner at SS
+       and 19.8 ps at FF without on-chip variation, and 72.0 ps and 39.5 ps
+       with it, so the chip's hold checks at the block's outputs need that
+       margin.
    * - Clock-to-output arcs
-     - 5.1 to 7.2 ps later than the block at SS (13.2 ps at ``scan_out``),
-       over the 5 ps that ``make views-check`` allows. The arcs appear to
-       count from the clock arrival at each output's own register, while the
-       timer adds the latest arrival of the tree (``max_clock_tree_path``) to
-       every one. This is not yet confirmed.
+     - Within 4.5 ps of the block at every port group at SS (run 021). At
+       FF the view gives ``sch_fl_ready[1]`` 5.0 ps and ``sch_grant_valid``
+       5.5 ps earlier than the block, just over the 5 ps that ``make
+       views-check`` allows.
    * - Reset pins in the views
      - The views turn the block's bound on ``core_rst_n``, ``dfi_rst_n``
        and ``ring_rst_n`` (one core period from the pin to the reset
@@ -527,5 +527,5 @@ The block's own list of open items gives each with its figure.
      - No antenna values and no ``SYMMETRY`` statement. The chip's antenna
        check must look at the nets that cross the block's edge in the GDS.
    * - Throughput
-     - 999.2 writes granted per thousand cycles in the sustained workload,
-       against 1,000.
+     - 1,000 writes granted per thousand cycles on all 40 workload seeds,
+       but lookups below 1,500 on 17 of them (minimum 1,494.0).
