@@ -183,8 +183,8 @@ not been made.
      - The offset is planned at 20 ps (5 to 19 ps at FF, 9 to 35 ps at
        SS). Data-path delay covers the rest of the macros' 50 ps hold,
        within the hold-buffer cap.
-     - ``make measure`` on run 012: missed on 2 of 24 pins at SS and 5 at
-       FF, so the row is open
+     - ``make measure`` on run 021: missed on 1 of 24 pins at SS (hazard
+       bank 0 wclk, 38.6 ps) and none at FF, so the row is open
    * - R2-6
      - The overflow CAM was sized from the initial fill (9 lines). With
        completions in random order, 1,024 lines in flight keep about 54
@@ -315,7 +315,9 @@ on the frozen outline.
        to the macro's write address and mask (50 ps setup), and the map
        bits of the lookup set are a 128-to-1 select behind the replay
        unit's read-set mux. No timing was run on any of them.
-     - Open until the next synthesis and placement report these paths.
+     - Run 021's sign-off timed them with the rest of the design: setup
+       is met at SS (+3.6 ps, the worst path from the replay queue into
+       hazard bank 2's macro).
    * - Comment on the guard limit (question)
      - The comment above ``g_starve`` says that the limit of 7 closed the
        port a few times in 4,000 cycles. The plan says about once in
