@@ -112,8 +112,10 @@ Sign-off
 
 ``signoff run signoff/wct.toml -j 11 --record`` ran on the finished
 database from 19:03. The results below were read from its log, with every
-group but rtl, levels, goals, faults and record finished when the session
-had to land. The bench, coverage and mutants groups ran the testbench of
+group but rtl, levels, goals, faults and record finished when the run was
+stopped at 20:10 for the landing (the rtl check had run 67 minutes), so the
+run has no verdict and runs/signoff.csv was not recorded. An excerpt of the
+log is in ``021-signoff.txt``. The bench, coverage and mutants groups ran the testbench of
 commit 6e6d1a9; the bench cases of commit 11bbc51 came later and were run
 only on their own (twelve runs pass, mutants 28 of 30 caught).
 
