@@ -84,8 +84,11 @@ constraints, illegal macros and unconnected supplies, `signoff run --early`
 on the placed database, the floorplan and scan check on the legalized
 placement, and the four-state reset simulation. The function sign-off
 and the reset simulation run beside synthesis and placement (`make -j4`,
-7 threads each). A clean clone of commit 0634579 passed in CI in 2,001
-seconds (33 minutes) against the 20 minutes aimed at: synthesis alone
+7 threads each). A clean clone of commit 627f342 passed in CI in 2,796
+seconds (47 minutes), and one of commit 0634579 in 2,001 seconds (33
+minutes), against the 20 minutes aimed at. Between the two, the bench gained
+the cases of commit 11bbc51; which part of the CI took the extra 13 minutes
+was not measured. Synthesis alone
 takes 5.5 minutes on one thread, and timing-driven global placement and
 detailed placement of the 115,000 cells most of the rest (stage times in
 runs/019).
