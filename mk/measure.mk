@@ -151,9 +151,19 @@ endef
 measure-selftest-views-good: measure-selftest-database
 	$(call selftest_views,views_good,$(VIEWS_DIR)/wct_SS.lib)
 
-# The bad view was written with the functional SDC, driving cell included
+# The bad view is written here from the same database, with the functional
+# SDC and its driving cell, which the good view leaves out. A view written
+# once from an older database no longer differed in hold at run 021's
+# inputs, so it is made fresh for every database.
 measure-selftest-views-bad: measure-selftest-database
-	$(call selftest_views,views_bad,tests/fixtures/wct_SS_driven.lib)
+	@echo "measure-selftest: views_bad (writing the driven view)"
+	@mkdir -p $(SELFTEST_DIR)/views_bad_lib
+	@rm -f $(SELFTEST_DIR)/views_bad_lib/wct_SS.lib
+	@env VIEWS_ODB=$(MEASURE_DB) VIEWS_DIR=$(SELFTEST_DIR)/views_bad_lib VIEWS_CORNER=SS \
+		VIEWS_SPEF=$(VIEWS_DIR)/wct_SS.spef VIEWS_SDC=constraints/func.sdc \
+		timeout $(MEASURE_TIME_LIMIT) $(VIEWS_OPENROAD) scripts/views_liberty.tcl \
+		> $(SELFTEST_DIR)/views_bad_lib/liberty.log 2>&1 || echo "measure-selftest: FAIL input: the driven view was not written"
+	$(call selftest_views,views_bad,$(SELFTEST_DIR)/views_bad_lib/wct_SS.lib)
 
 # One expectation, listed as a miss when it does not hold
 #   1 name
