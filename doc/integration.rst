@@ -482,20 +482,15 @@ names run 012, its figure was not measured again.
      - What integration sees
    * - Slew
      - 190 pins over the 320 ps limit at SS and 180 at FF, the worst 437 ps
-       at FF, on six nets that the ECO stage buffers. Run 021 was finished
-       without that stage, so its GDS and views carry the six nets as
-       routed.
+       at FF, on six nets inside the block behind placement-repair buffers
+       (no port is on them). The ECO stage buffers them, but its router
+       stopped twice in run 022, so the GDS and the views of run 021 carry
+       the six nets as routed.
    * - Clock insertion and skew
      - ``core_clk`` insertion 392.2 ps and skew 104.2 ps at SS, against 350
        and 80 ps. The write clock of hazard bank 0 is 38.6 ps early at SS,
        outside its 20 +/- 15 ps window; every other macro offset is inside
        it at SS and FF.
-   * - Gate-level reset run
-     - The final netlist fails one reset sequence of the testbench from
-       three of four random start states (a FLUSH that never completes).
-       Until its cause is known, the chip should assume that a reset in
-       mid-traffic can leave a flush request waiting until the next core
-       reset.
    * - Static IR drop
      - 2.52% on VDD and 1.84% on VSS inside the block at the feed points
        above (run 021, an estimate on the macros' typical views). The

@@ -187,3 +187,11 @@ only, so every figure that crosses a macro is an estimate as well.
      - 0
      - 0
      - 18,177
+   * - :doc:`022-eco`
+     - ECO on run 021's routed database, router stopped twice (DRT-1231); whole sign-off of run 021's final database with the mended bench: SIGNOFF OPEN, electrical only
+     - +3.6 (sign-off, routed, run 021's database)
+     - 0
+     - +0.6 (FF, both modes)
+     - 0
+     - 1,772 left when the ECO's router stopped; 0 in the final database
+     - 18,177

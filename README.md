@@ -11,16 +11,17 @@ and is placed six times on the server chip.
 
 The design is **not signed off**. Run 021 rebuilt it from the committed
 files of commit 69a8da4 (RTL and flow) on an empty build folder, routed it
-to no violation, wrote the GDS and the hand-off views, and ran the whole
-sign-off on it in both modes; the figures below come from that run. Setup
-and hold are met at every corner in both modes, and routing, DRC, LVS, IR
-drop, the crossings, equivalence, mutants and the rebuilt views pass.
-Open: slew over 320 ps on six routed nets (190 pins at SS), which the ECO
-stage buffers but whose router the run did not have time for, so the
-design was finished from the routed database; one gate-level reset run
-fails from random starts; core_clk misses its insertion and skew targets
-at SS; lookups fall below 1,500 a kcycle on some workload seeds. Every open
-item stands in `signoff/pending`, and runs/021 records the run.
+to no violation and wrote the GDS and the hand-off views; the figures
+below come from that database. Run 022 signed it off whole with the
+mended bench: SIGNOFF OPEN, with only the electrical check open. Setup and hold are met at every corner in
+both modes, and routing, DRC, LVS, IR drop, the crossings, equivalence,
+every gate-level run, mutants and the rebuilt views pass.
+Open: slew over 320 ps on six routed nets (190 pins at SS), whose ECO
+stopped twice in its router (runs/022); core_clk misses its insertion and
+skew targets at SS; lookups fall below 1,500 a kcycle on some workload
+seeds; the FF Liberty view is 5.0 and 5.5 ps off at two outputs. Every open
+item stands in `signoff/pending`, and runs/021 and runs/022 record the
+runs.
 
 ## Targets
 
@@ -36,7 +37,7 @@ item stands in `signoff/pending`, and runs/021 records the run.
 | Hold, both modes, SS and FF, routed and extracted | 0 ps or better | met; worst +0.6 ps at FF in both modes | runs/021 |
 | Detailed routing | no violation | 0 after six iterations (113.5 minutes on 13 threads) | runs/021 |
 | DRC and LVS | clean | clean (DRC on the sign-off's windows) | runs/021 |
-| Slew at SS | at most 320 ps | 190 pins over on six nets, worst 420 ps (missed; ECO not run) | runs/021 |
+| Slew at SS | at most 320 ps | 190 pins over on six nets, worst 420 ps (missed; the ECO's router stopped twice) | runs/021, runs/022 |
 | SLVT cells | at most 25% | 12.44% | runs/021 |
 | Global-route overflow | 0 | 0; M2 at 64% and M3 at 57% of their derated tracks | runs/021 |
 | Skew among unscheduled sinks, core_clk | at most 80 ps | 104.2 ps at SS (missed), 77.4 at FF | runs/021 |
@@ -106,8 +107,12 @@ utilization), `make scan-shift`, `make measure-selftest`, `make reset-x`
 and `make views-check`. With one flat level there is no flat-timing script
 to write: sign-off times the whole design as it stands. The ECO stage keeps
 every wire that it does not touch, but its router still visits the whole
-die once and needs about 42 GB, so `make signoff` wants the machine to
-itself.
+die and needs about 47 GB by its own count, so `make signoff` wants the
+machine to itself. On run 021 it did not finish: its router found 2,138
+faults at untouched pins in its first pass and stopped in its third with
+a pin that had lost its access (DRT-1231), twice, after about 80 minutes
+each time (runs/022). The stage then lists the nets and fails, and its
+next run takes their wires too.
 
 ## Other targets
 
