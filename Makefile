@@ -22,7 +22,8 @@ include mk/views.mk
 CI_SIGNOFF_JOBS ?= 7
 CI_FLOW_THREADS ?= 7
 ci:
-	$(MAKE) -j4 --output-sync=target SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) WCT_THREADS=$(CI_FLOW_THREADS) ci-parts
+	$(MAKE) -j4 --output-sync=target SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) WCT_THREADS=$(CI_FLOW_THREADS) \
+		WCT_GP_TIMING_DRIVEN=0 ci-parts
 
 ci-parts: function-signoff ci-flow early reset-x
 

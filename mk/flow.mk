@@ -16,7 +16,7 @@ FLOW_RTL := $(FLOW_FILE_LIST) $(shell sed -e 's|//.*||' $(FLOW_FILE_LIST) 2>/dev
 # Hash of a stage's inputs, the platform and the tool versions
 define flow_hash
 	@mkdir -p $(FLOW_DIR) $(FLOW_LOGS)
-	@{ echo "$(FLOW_HOME)"; $(FLOW_OPENROAD) -version 2>/dev/null | head -1; $(FLOW_YOSYS) -V; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo "$(FLOW_HOME)"; $(if $(2),echo "$(2)";) $(FLOW_OPENROAD) -version 2>/dev/null | head -1; $(FLOW_YOSYS) -V; sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
@@ -50,12 +50,26 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.hash
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
 # Global placement and scan stitching
+# WCT_GP_TIMING_DRIVEN=0 runs the stage through flow/global_place_untimed.tcl,
+# without the placer's timing-driven pass (about 20 minutes). The landing
+# check uses it, since none of its checks judges timing. The setting and
+# that script are then part of the stage's hash, so such a placement never
+# stands in for the flow's own, whose hash stays as it was.
+WCT_GP_TIMING_DRIVEN ?= 1
 FLOW_GLOBAL_PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.odb constraints/func.sdc $(FLOW_SETUP) \
 	flow/global_place.tcl flow/scan.tcl
+ifeq ($(WCT_GP_TIMING_DRIVEN),0)
+FLOW_GLOBAL_PLACE_INPUTS += flow/global_place_untimed.tcl
+FLOW_GLOBAL_PLACE_SCRIPT := flow/global_place_untimed.tcl
+FLOW_GLOBAL_PLACE_SETTING := timing_driven=0
+else
+FLOW_GLOBAL_PLACE_SCRIPT := flow/global_place.tcl
+FLOW_GLOBAL_PLACE_SETTING :=
+endif
 $(FLOW_DIR)/3_1_place_gp.hash: $(FLOW_GLOBAL_PLACE_INPUTS) FORCE
-	$(call flow_hash,$(FLOW_GLOBAL_PLACE_INPUTS))
+	$(call flow_hash,$(FLOW_GLOBAL_PLACE_INPUTS),$(FLOW_GLOBAL_PLACE_SETTING))
 $(FLOW_DIR)/3_1_place_gp.odb: $(FLOW_DIR)/3_1_place_gp.hash
-	$(call flow_run,$(FLOW_OPENROAD) flow/global_place.tcl,3_1_place_gp)
+	$(call flow_run,$(FLOW_OPENROAD) $(FLOW_GLOBAL_PLACE_SCRIPT),3_1_place_gp)
 
 # Repair and detailed placement
 FLOW_PLACE_INPUTS := $(FLOW_DIR)/3_1_place_gp.odb constraints/func.sdc $(FLOW_SETUP) flow/place.tcl
