@@ -85,14 +85,20 @@ constraints, illegal macros and unconnected supplies, `signoff run --early`
 on the placed database, the floorplan and scan check on the legalized
 placement, and the four-state reset simulation. The function sign-off
 and the reset simulation run beside synthesis and placement (`make -j4`,
-7 threads each). A clean clone of commit 627f342 passed in CI in 2,796
-seconds (47 minutes), and one of commit 0634579 in 2,001 seconds (33
-minutes), against the 20 minutes aimed at. Between the two, the bench gained
-the cases of commit 11bbc51; which part of the CI took the extra 13 minutes
-was not measured. Synthesis alone
-takes 5.5 minutes on one thread, and timing-driven global placement and
-detailed placement of the 115,000 cells most of the rest (stage times in
-runs/019).
+7 threads each). Global placement runs without its timing-driven pass
+(`WCT_GP_TIMING_DRIVEN=0`, through `flow/global_place_untimed.tcl`), since
+none of these checks judges timing; the pass alone took about 20 minutes.
+The setting enters the stage's hash, so such a placement never stands in
+for the flow's own.
+
+A clean clone of commit e9131b1 ran `.ci/run` in 840 seconds (14 minutes)
+on this machine, against the 20 aimed at: synthesis 5.2 minutes, global
+placement 1.5, detailed placement 3.6, the early sign-off 1.9, with the
+function sign-off (7.9 minutes) beside them. The same clone of commit
+83a4a69, with the timing-driven pass, took 2,227 seconds (37 minutes, 23.7
+of them in global placement), and CI itself took 2,796 seconds for commit
+627f342. The run of commit 83a4a69 shared this machine with a sign-off
+run, and the run of commit e9131b1 with the last few minutes of the other.
 
 ## Sign-off
 
