@@ -286,7 +286,7 @@ Sign-off of run 021's final database
 ``make full-signoff SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record`` ran on run
 021's final database, GDS and views, with the bench of commit 83a4a69
 (the mended model; the row ``wct:gatesim`` removed). A first start with
-that row still listed was stopped after 22 minutes, when gatesim passed
+that row still listed was stopped after 21 minutes, when gatesim passed
 every run and failed only on the row itself. The log of the second start
 is runs/022-signoff.txt.
 
