@@ -3,6 +3,33 @@
 source [file join [file dirname [info script]] setup.tcl]
 open_stage 3_1_place_gp
 set_dont_use $dont_use
+
+# Port buffers next to their pins
+# The placer may leave a port's buffer anywhere on the line to its logic, and
+# run 023 had five of them 132 to 171 um from their pins. The wire behind an
+# output buffer then enters the timing view as load rather than delay (36 to
+# 49 ps at FF), so each buffer goes to the core edge at its pin before repair.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[[$inst getMaster] getName] ne "BUFx4_ASAP7_75t_L"} {
+        continue
+    }
+    set pin [$bterm getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max([$pin xCenter] - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max([$pin yCenter] - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    incr moved
+}
+puts "port buffers placed at their pins: $moved"
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout
