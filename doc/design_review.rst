@@ -291,7 +291,17 @@ on the frozen outline.
        the loss comes from blocked lookups, which hold their entries for a
        whole write round trip. The replay queue needs room for them,
        for example a larger queue or blocked entries kept apart from the
-       32 that new lookups use.
+       32 that new lookups use. Both were tried on a branch with the
+       bench alone (40 seeds, not landed). With 36, 40 or 48 entries one
+       seed stays short (1,499.8), and with a 24-entry store for blocked
+       lookups two seeds stay short and one loses a write. In each case
+       the remaining closures come from a second rule: a re-lookup that
+       waits two cycles for an idle slot closes port 1, while the
+       workload leaves both slots idle in only one cycle of four. The
+       store with a three-cycle wait met both goals on 40 seeds, but adds
+       about 900 um² to the replay unit in synthesis and is tuned to the
+       workload's offer pattern, so it waits for its own review and a
+       routed run.
    * - Start utilization above 56% on the frozen outline (fault)
      - We mapped both modules with the flow's settings at SS, before and
        after the commit. A hazard bank grows from 116.7 to 347.0 um² (the
