@@ -211,3 +211,11 @@ only, so every figure that crosses a macro is an estimate as well.
      - 
      - 
      - 
+   * - :doc:`025-release-run`
+     - ``make signoff`` from a clean clone of commit 9e6fc10: routed, ECO routing every net again; unfinished at the session's end
+     - -9.10 (global route); -38.61 (routed SPEF, before the ECO)
+     - -0.009 (global route)
+     - +1.55 (global route); +3.59 (routed SPEF)
+     - 0
+     - 0 after six router iterations
+     - 

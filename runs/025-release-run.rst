@@ -1,0 +1,163 @@
+025 Release run of commit 9e6fc10
+==================================
+
+Run 025 is ``make signoff`` on a clean clone with an empty build folder,
+on 13 threads (``WCT_THREADS=13 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record``).
+It is the first routed run with the clock-tree rules of run 024 and the
+first with every port buffer placed at its pin.
+
+The run began on commit 8c9caaa at 07:25. During its global placement the
+cause of views-check's miss at FF was measured on run 023's database (see
+below), and the fix went into the placement stage as commit 9e6fc10. The
+run was stopped in the clock-tree stage and started again on commit 9e6fc10
+in the same build folder at 07:59. Synthesis, floorplan and global placement
+have the same inputs in both commits, so their hashes matched and they were
+kept. Their outputs are byte for byte those of run 021 (the netlist and
+``3_1_place_gp.odb`` have the same SHA-256), so the thread count does not
+change them.
+
+Port buffers
+------------
+
+On run 023's final database at FF, the two outputs that views-check fails
+reach their pins over long wires behind their port buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Buffer to pin (um)
+     - Buffer output (ps)
+     - Port (ps)
+   * - ``sch_grant_valid``
+     - 171.3
+     - 285.1
+     - 333.8
+   * - ``sch_fl_ready[1]``
+     - 132.6
+     - 272.5
+     - 308.8
+   * - ``sch_fl_ready[0]``
+     - 2.8
+     - 326.2
+     - 326.7
+
+The view turns that wire into pin capacitance (31.9 fF at
+``sch_grant_valid``) and times the buffer alone into it, which leaves out
+the wire's resistance. The global placer may put a port buffer anywhere on
+the line to its logic, since the wire length is the same. The placement
+stage now moves each of the 402 port buffers to the core edge at its pin
+before repair. On run 021's global placement no buffer was then more than
+5.1 um from its pin after legalization (171.3 um before), and setup, hold
+and area were unchanged (+33.81 ps, +4.32 ps, 22,955 um2).
+
+Front end
+---------
+
+.. list-table:: Stage times and figures, 13 threads (run 021 in brackets)
+   :header-rows: 1
+
+   * - Stage
+     - Time (min)
+     - Figures
+   * - synthesis
+     - 4.1 (5.7)
+     - as run 021
+   * - floorplan
+     - 0.4 (0.5)
+     - frozen outline
+   * - global placement
+     - 18.4 (24.2)
+     - as run 021
+   * - repair and detailed placement
+     - 1.6 (4.5)
+     - setup +33.81 ps, hold +4.32 ps, 22,955 um2 (22,954)
+   * - clock trees
+     - 13.2 (16.1)
+     - 364 ICGx3 in SLVT with 151 copies, 36 lone registers joined to a
+       group, 29 delay buffers (70), the ungated registers' delay buffer
+       removed, 3 and 11 scan delay buffers
+   * - hold repair after the tree
+     - 4.5 (8.0)
+     - setup -5.68 ps (-5.75), hold +4.84 ps (+5.00), 1,451 hold buffers
+       (1,661)
+   * - global route and repair (``5_1_grt``)
+     - 30.0 (47.4)
+     - setup -18.36 ps (-112.76), hold -6.66 ps (+1.07), stale routes
+   * - fresh global route and repair (``5_1_2_grt``)
+     - 13.2 (14.0)
+     - setup -9.10 ps (+28.78), hold +1.55 ps (+10.00), no overflow,
+       32 pins over the slew limit (none), 23,913 um2 (23,934)
+
+The clock-tree stages gave the figures of run 024's probe to within a few
+picoseconds, so the port buffers changed little there.
+
+The fresh global route missed twice. The hold repair stopped at +1.55 ps
+against its 10 ps margin (``RSZ-0064``) on a scan input of the replay
+queue, and one net (``net4078``, a ``BUFx5`` from placement repair driving
+32 ``NAND2`` inputs over 47 by 21 um) ended at 496 ps of slew against 320.
+The stage's slew repair had found 43 violations and left none, so the net
+was spoiled by a later step of the stage (setup repair or legalization),
+which was not traced. The one setup miss runs through it (262 ps in the
+``INVx1`` behind it):
+
+.. code-block:: text
+
+   37.61 1075.89 v place4079/Y (BUFx5_ASAP7_75t_L)
+  262.14 1338.04 ^ _172885_/Y (INVx1_ASAP7_75t_R)
+  65.13 1403.17 ^ _195890_/Y (OA21x2_ASAP7_75t_R)
+         -9.10   slack (VIOLATED)
+
+Detailed routing went on from this database, since the ECO stage repairs
+slew with a 20% margin and setup and hold with 10 ps on the routed
+parasitics, and routes every net again after it.
+
+Detailed routing
+----------------
+
+The router converged to no violation in six iterations and 106.0 minutes
+on 13 threads (run 021: 113.5), with a peak of 44.6 GB by its own count.
+The wires total 858.5 mm with 1.42 million vias.
+
+.. list-table:: Router iterations, 13 threads (run 021 in brackets)
+   :header-rows: 1
+
+   * - Iteration
+     - Time (min)
+     - Violations after it
+   * - 0
+     - 24.2 (28.2)
+     - 38,014 (37,945)
+   * - 1
+     - 37.4 (40.5)
+     - 5,708 (5,623)
+   * - 2
+     - 25.8 (27.0)
+     - 4,017 (4,279)
+   * - 3
+     - 12.4 (14.0)
+     - 128 (100)
+   * - 4
+     - 3.9 (3.4)
+     - 2 (1)
+   * - 5
+     - 2.2 (0.4)
+     - 0 (0)
+
+ECO
+---
+
+The ECO stage read the routing stage's SPEF and found setup -38.61 ps and
+hold +3.59 ps under ``flow.sdc``. It put in 71 buffers on 65 nets over the
+slew limit with its margin, one load-splitting buffer and one threshold
+swap for the three endpoints inside the setup margin, and hold buffers for
+379 endpoints inside the hold margin:
+
+.. code-block:: text
+
+   worst slack max -38.61
+   worst slack min 3.59
+   [INFO RSZ-0034] Found 65 slew violations.
+   [INFO RSZ-0038] Inserted 71 buffers in 65 nets.
+   [INFO RSZ-0094] Found 3 endpoints with setup violations.
+   [INFO RSZ-0046] Found 379 endpoints with hold violations.
