@@ -161,3 +161,14 @@ swap for the three endpoints inside the setup margin, and hold buffers for
    [INFO RSZ-0038] Inserted 71 buffers in 65 nets.
    [INFO RSZ-0094] Found 3 endpoints with setup violations.
    [INFO RSZ-0046] Found 379 endpoints with hold violations.
+
+The slew buffers alone took setup from -38.61 to +3.30 ps, so the routed
+miss was again the slow net of the global route. The setup repair then
+reached +14.06 ps (its margin is 10):
+
+.. code-block:: text
+
+   Iter | ... |  WNS   | ... | Worst
+      0* | ... |  3.300 | ... | u_hazard.g_bank\[2\].u_bank.read_removing\[0\]$_DFF_P_/D
+      5* | ... | 14.060 | ... | u_hazard.u_replay.g_entry\[11\].block$_SDFF_PN0_/D
+   [INFO FLW-0030] ECO touched 900 nets; the wires of all 117886 routed nets are drawn again from their guides.
