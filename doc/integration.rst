@@ -505,7 +505,11 @@ names run 012, its figure was not measured again.
      - Within 4.5 ps of the block at every port group at SS (runs 021 and 023). At
        FF the view gives ``sch_fl_ready[1]`` 5.0 ps and ``sch_grant_valid``
        5.5 ps earlier than the block, just over the 5 ps that ``make
-       views-check`` allows.
+       views-check`` allows. Their port buffers stand 132.6 and 171.3 um
+       from the pins in run 023, and the wire behind them takes 36.3 and
+       48.7 ps at FF, which the view counts as pin load. The chip should
+       add 6 ps to these two arcs at FF until views from a run with the
+       buffers at their pins (commit 9e6fc10 on, run 025) replace them.
    * - Reset pins in the views
      - The views turn the block's bound on ``core_rst_n``, ``dfi_rst_n``
        and ``ring_rst_n`` (one core period from the pin to the reset

@@ -15,14 +15,21 @@ database (run 021 rebuilt the design from the committed files of commit
 69a8da4), routed every net again in the ECO stage of commit aa56b58 and
 swapped 19 cells to faster threshold flavours in the stage of commit
 fdf411d; the figures below come from it. It was not a `make signoff` from
-a clean checkout, so release 1.0 is not made. The flow from commit 75022fa
-on also builds new clock trees (run 024, read at the tree stage only), so a
-clean build would differ from this database.
+a clean checkout, so release 1.0 is not made.
+
+The flow has changed since run 023: new clock-tree rules (commits f6e1f87
+and 75022fa, run 024) and port buffers placed at their pins (commit
+9e6fc10). Run 025 is `make signoff` from a clean clone of commit 9e6fc10.
+It routed to no violation and reached the ECO's routing of every net when
+the session ended, so it has no sign-off yet (runs/025). Its figures are
+not in the table below.
 
 Open, in `signoff/pending` and outside the sign-off's checks: core_clk
 misses its insertion and skew targets at SS; lookups fall below 1,500 a
-kcycle on some workload seeds; the FF Liberty view is 5.0 and 5.5 ps off at
-two outputs. runs/023 and runs/024 record the last runs.
+kcycle on some workload seeds (three attempts on the bench, none landed);
+the FF Liberty view of run 023 is 5.0 and 5.5 ps off at two outputs, whose
+port buffers stood far from their pins. runs/023 to runs/025 record the
+last runs.
 
 ## Targets
 
