@@ -172,3 +172,58 @@ reached +14.06 ps (its margin is 10):
       0* | ... |  3.300 | ... | u_hazard.g_bank\[2\].u_bank.read_removing\[0\]$_DFF_P_/D
       5* | ... | 14.060 | ... | u_hazard.u_replay.g_entry\[11\].block$_SDFF_PN0_/D
    [INFO FLW-0030] ECO touched 900 nets; the wires of all 117886 routed nets are drawn again from their guides.
+
+The router took the whole die again and converged in seven iterations and
+106.2 minutes on 13 threads (run 023: 119.3), with a peak of 47.8 GB by its
+own count and about 3 GB of the 16 GB swap file in use.
+
+.. list-table:: ECO router, violations after each iteration (run 023 in brackets)
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Violations
+     - 38,343
+     - 5,689
+     - 4,258
+     - 123
+     - 30
+     - 15
+     - 0
+
+Threshold swaps
+---------------
+
+On the extraction of the ECO's wires the flow read setup +9.02 ps and hold
++7.29 ps, against -29.8 ps of setup at sign-off for run 023's ECO database.
+The stage planned and applied two swaps to faster flavours and checked
+every wire unchanged:
+
+.. code-block:: text
+
+   worst slack max 9.02
+   worst slack min 7.29
+   [INFO FLW-0041] 2 threshold swaps planned.
+   [INFO FLW-0040] 2 cells swapped to another threshold flavour, every wire kept.
+   worst slack max 10.27
+   worst slack min 7.29
+
+Not finished
+------------
+
+The finish stage (fill, GDS) started at 13:02, and the views, the sign-off
+and the project's scripts come after it. The session ended before them, so
+run 025 has no sign-off, no layout picture and no views yet, and
+runs/signoff.csv was not recorded. The clone and its build folder are kept
+under ``/var/cache``, and ``make signoff`` on the same commit goes on from
+the last stage whose inputs are unchanged.
+
+What was not traced: the step of the fresh global route that spoiled the
+slew of ``net4078``, and why its hold repair stopped 8.45 ps short of its
+margin.
