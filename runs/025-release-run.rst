@@ -217,10 +217,11 @@ every wire unchanged:
 Not finished
 ------------
 
-The finish stage (fill, GDS) started at 13:02, and the views, the sign-off
-and the project's scripts come after it. The session ended before them, so
-run 025 has no sign-off, no layout picture and no views yet, and
-runs/signoff.csv was not recorded. The clone and its build folder are kept
+The finish stage (fill, GDS) ended at 13:04, and the views were being
+written when the session's landing time came. The sign-off and the
+project's scripts come after them, so run 025 has no sign-off, no layout
+picture and no committed views yet, and runs/signoff.csv was not
+recorded. The clone and its build folder are kept
 under ``/var/cache``, and ``make signoff`` on the same commit goes on from
 the last stage whose inputs are unchanged.
 

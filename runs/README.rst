@@ -212,7 +212,7 @@ only, so every figure that crosses a macro is an estimate as well.
      - 
      - 
    * - :doc:`025-release-run`
-     - ``make signoff`` from a clean clone of commit 9e6fc10: routed, ECO with every net routed again, two threshold swaps; stopped in the finish stage at the session's end, no sign-off
+     - ``make signoff`` from a clean clone of commit 9e6fc10: routed, ECO with every net routed again, two threshold swaps; finished and writing its views at the session's end, no sign-off
      - +10.27 (flow's extraction after the swaps); -9.10 at global route
      - 0 (after the swaps)
      - +7.29 (flow's extraction); +1.55 at global route

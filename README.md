@@ -22,7 +22,7 @@ and 75022fa, run 024) and port buffers placed at their pins (commit
 9e6fc10). Run 025 is `make signoff` from a clean clone of commit 9e6fc10.
 It routed to no violation, and after the ECO's routing of every net and
 two threshold swaps the flow's own extraction read setup +10.27 ps and hold
-+7.29 ps. The session ended in its finish stage, so it has no sign-off yet
++7.29 ps. The session ended while its views were written, so it has no sign-off yet
 (runs/025), and its figures are not in the table below.
 
 Open, in `signoff/pending` and outside the sign-off's checks: core_clk
