@@ -193,3 +193,11 @@ measure-selftest: $(addprefix measure-selftest-,$(SELFTEST_RUNS))
 	$(call selftest_expect,views/good_inputs,grep -q '^PASS setup/sch_grant_ready/SS' $(SELFTEST_DIR)/views_good/compare_SS.txt && ! grep -Eq '^FAIL (setup|hold|untimed)/' $(SELFTEST_DIR)/views_good/compare_SS.txt)
 	$(call selftest_expect,views/bad_inputs,grep -q '^FAIL setup/sch_grant_ready/SS' $(SELFTEST_DIR)/views_bad/compare_SS.txt && grep -q '^FAIL hold/sch_grant_ready/SS' $(SELFTEST_DIR)/views_bad/compare_SS.txt)
 	@if [ -s $(SELFTEST_DIR)/misses ]; then echo "measure-selftest: $$(wc -l < $(SELFTEST_DIR)/misses) misses"; exit 1; fi
+
+# Static IR-drop map of both rails, from the sign-off's drop analysis of the
+# final database (0.7 V, the supply of the sign-off's drop analysis at TT)
+DROP_MAP ?= $(MEASURE_DIR)/drop_map.png
+.PHONY: drop-map
+drop-map:
+	@mkdir -p $(dir $(DROP_MAP))
+	python3 scripts/drop_map.py $(MEASURE_SIGNOFF_DIR)/ir 0.7 $(DROP_MAP)

@@ -147,6 +147,7 @@ wire.
 | `make model` | both Murphi protocol models (outside CI, about 3 minutes) |
 | `make measure` | skew, insertion, offsets, hold-buffer area, SLVT share, utilization |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
+| `make drop-map` | static IR-drop map of both rails from the last sign-off's drop analysis (`scripts/drop_map.py`; stops on a missing file or an unparsed line) |
 | `make measure-selftest` | runs the target scripts, the scan shift and the view check on bad inputs, each of which must fail (about 30 minutes) |
 | `make bench-seeds` | the workload on 40 seeds, with the minimum and median of writes and lookups a kcycle |
 | `make bench-reset-seeds` | the reset test on 200 seeds; every seed must pass |
