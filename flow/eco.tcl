@@ -70,11 +70,10 @@ foreach clock_net {clk dfi_clock ring_clock} {
     utl::info FLW 31 "Clock mux [$mux getName] of $clock_net is now [$mux_master getName]."
 }
 
-# Every wire is routed again below, which moved slack by up to 7 ps on
-# another routed block, so setup and hold are repaired to 10 ps. Slew is
-# repaired to 20% under the limit: the nets of the placement repair with 30
-# to 140 loads read 3 to 4 times their placement estimate once routed (run
-# 022), and routing them again draws each of their trees anew.
+# Slack moved by up to 7 ps on another routed block once the changed nets
+# were routed, so setup and hold are repaired to 10 ps. Slew is repaired to
+# 20% under the limit: the nets of the placement repair with 30 to 140
+# loads read 3 to 4 times their placement estimate once routed (run 022).
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 10 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 10 -max_buffer_percent 8 -verbose
@@ -94,15 +93,11 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Wires: every signal and clock net is routed again from its guides
-# With the untouched wires kept (run 022), the router read 1,503 spacing
-# faults between kept M1 and M2 wires and the supply rails, which the
-# sign-off's DRC deck had passed on the same wires, and stopped twice in its
-# third iteration with DRT-1231 on scan inputs of untouched flops. So every
-# wire but the supply nets' is destroyed; the guides stay, and the router
-# draws each net from them. Nets whose pins lost their access points in an
-# earlier run of this stage (DRT-1231) are listed as before; the routing
-# stage clears the list.
+# Wires of the touched nets
+# Only nets whose pins changed, or whose cells moved or were resized, lose
+# their wires; every other wire stays as routed. Nets whose pins lost their
+# access points in an earlier run of this stage (DRT-1231) are listed and
+# lose their wires as well; the routing stage clears the list.
 set stuck_file $build/5_2_eco_stuck_nets.txt
 set stuck {}
 if {[file exists $stuck_file]} {
@@ -111,8 +106,7 @@ if {[file exists $stuck_file]} {
     close $file
     utl::info FLW 35 "[llength $stuck] nets from $stuck_file lose their wires too."
 }
-set touched 0
-set routed {}
+set touched {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
@@ -129,12 +123,35 @@ foreach net [$block getNets] {
         }
     }
     if {$moved || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins] || $name in $stuck} {
-        incr touched
-    }
-    if {[$net getWire] ne "NULL"} {
-        lappend routed $net
+        lappend touched $net
     }
 }
+foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+
+# Kept wires of nets with a non-default rule
+# The router reads the kept wires of the clock nets that carry a
+# non-default rule as breaking that rule: on run 025's routed database,
+# with nothing changed, its first iteration counted 1,524 violations by 90%
+# of the die and stopped with DRT-1231 on an untouched scan enable pin;
+# with the rules taken off the same nets it counted none (run 026). The
+# sign-off's DRC deck and routing check pass those wires, and runs 022 and
+# 023 found the same faults on them. So the kept nets leave their rule for
+# the router's run, and get it back after it; a touched net keeps its rule
+# and is drawn to it. New wires beside a kept clock wire keep the LEF's
+# spacing from it, not the rule's.
+set kept_rules {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+        lappend kept_rules $net [$net getNonDefaultRule]
+        $net setNonDefaultRule NULL
+    }
+}
+utl::info FLW 30 "ECO touched [llength $touched] nets; every other wire is kept, [expr {[llength $kept_rules] / 2}] kept nets leave their non-default rule during routing."
 
 # Router violations, from its own reports
 proc count_violations {report} {
@@ -149,19 +166,18 @@ proc count_violations {report} {
 utl::info FLW 32 "Routed database has [count_violations $build/reports/5_route_drc.rpt] violations before the ECO."
 
 # A clean database keeps its wires as they are
-if {$touched == 0} {
-    global_route -end_incremental
+if {[llength $touched] == 0} {
+    foreach {net rule} $kept_rules {
+        $net setNonDefaultRule $rule
+    }
     utl::info FLW 36 "ECO changed nothing, so the routed wires stand."
     write_stage 5_2_eco
     exit
 }
-foreach net $routed {
-    odb::dbWire_destroy [$net getWire]
-}
-utl::info FLW 30 "ECO touched $touched nets; the wires of all [llength $routed] routed nets are drawn again from their guides."
-global_route -end_incremental
 
-# Detailed routing of every net from its guides
+# Detailed routing of the touched nets
+# The router leaves every net that kept its wires alone in its first three
+# iterations; iteration 0 still visits the whole die.
 set route_log $build/reports/5_2_eco_droute.txt
 set route_args [list -output_drc $build/reports/5_2_eco_drc.rpt -drc_report_iter_step 1 -verbose 1]
 if {[catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
@@ -199,6 +215,9 @@ if {[catch {tee -file $route_log [list detailed_route {*}$route_args]} message]}
     utl::error FLW 33 "[llength $names] nets lost pin access with their wires kept ([join $names]). They are listed in $stuck_file, and the next run of this stage routes them again."
 }
 utl::info FLW 34 "ECO routing left [count_violations $build/reports/5_2_eco_drc.rpt] violations."
+foreach {net rule} $kept_rules {
+    $net setNonDefaultRule $rule
+}
 global_connect
 
 write_stage 5_2_eco

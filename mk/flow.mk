@@ -124,8 +124,28 @@ route: $(FLOW_DIR)/5_route.odb
 FLOW_ECO_INPUTS := $(FLOW_DIR)/5_route.odb $(FLOW_SDC) $(FLOW_SETUP) flow/eco.tcl flow/scan.tcl
 $(FLOW_DIR)/5_2_eco.hash: $(FLOW_ECO_INPUTS) FORCE
 	$(call flow_hash,$(FLOW_ECO_INPUTS))
+# The stage keeps every wire that it does not touch. A start whose router
+# stops on a pin without an access point (FLW-0033) lists that pin's net, and
+# the next start takes the net's wires off as well; three starts at most.
+# Each start keeps its log, and the last one is 5_2_eco.log.
 $(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_2_eco.hash
-	$(call flow_run,$(FLOW_OPENROAD) flow/eco.tcl,5_2_eco)
+	@mkdir -p $(FLOW_LOGS)
+	@for start in 1 2 3; do \
+		echo "flow: 5_2_eco, start $$start"; \
+		if $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/5_2_eco_start$$start.log 2>&1; then \
+			cp $(FLOW_LOGS)/5_2_eco_start$$start.log $(FLOW_LOGS)/5_2_eco.log; \
+			exit 0; \
+		fi; \
+		cp $(FLOW_LOGS)/5_2_eco_start$$start.log $(FLOW_LOGS)/5_2_eco.log; \
+		rm -f $@; \
+		if ! grep -q 'FLW-0033' $(FLOW_LOGS)/5_2_eco_start$$start.log; then \
+			tail -n 40 $(FLOW_LOGS)/5_2_eco_start$$start.log; \
+			exit 1; \
+		fi; \
+		grep 'FLW-0033' $(FLOW_LOGS)/5_2_eco_start$$start.log; \
+	done; \
+	echo "5_2_eco: three starts stopped on pins without access points"; \
+	exit 1
 eco: $(FLOW_DIR)/5_2_eco.odb
 
 # Threshold swaps on the ECO's wires, planned on their extraction
