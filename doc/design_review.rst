@@ -127,9 +127,10 @@ not been made.
      - The offset is made by tapping the macro clock pins higher on the
        tree, so it scales with the corner, and the launching flops sit in
        the macro's leaf cluster. The value is set in R2-5.
-     - ``make measure`` on run 012: hold buffers 1.04% of cell area, and
-       the offsets are missed on 2 of 24 macro pins at SS and 5 at FF, so
-       the row is open
+     - ``make measure`` on run 025: every one of the 24 macro pins within
+       15 ps of its planned 20 ps at SS (12.5 to 28.2 ps) and at FF (7.8
+       to 17.8 ps), hold buffers 1.70% of cell area (run 012 missed 2 pins
+       at SS and 5 at FF)
    * - DR-10
      - The ring domain has about 200 flops and the ``dfi`` domain about
        1,130, against about 650 a chain, so 16 single-domain chains cannot
@@ -183,8 +184,9 @@ not been made.
      - The offset is planned at 20 ps (5 to 19 ps at FF, 9 to 35 ps at
        SS). Data-path delay covers the rest of the macros' 50 ps hold,
        within the hold-buffer cap.
-     - ``make measure`` on run 023: missed on 1 of 24 pins at SS (hazard
-       bank 0 wclk, 38.0 ps) and none at FF, so the row is open
+     - ``make measure`` on run 025: all 24 pins within the window, 12.5
+       to 28.2 ps at SS and 7.8 to 17.8 ps at FF (run 023 missed hazard
+       bank 0 wclk at SS, 38.0 ps)
    * - R2-6
      - The overflow CAM was sized from the initial fill (9 lines). With
        completions in random order, 1,024 lines in flight keep about 54
@@ -251,8 +253,9 @@ not been made.
        kept in a flop of its own. Nothing changes at the ports.
      - ``test=hazard`` (``lookup_replay``): conflict-free lookups held to
        six cycles while blocked reads are looked up again through the
-       idle slot, at 8 banks only. The timing needs a new routed run, so
-       the row is open
+       idle slot, at 8 banks only. Routed with it, run 025 signed off
+       with setup +10.3 ps at SS (runs 021 and 023 before it: +3.6 and
+       +14.1 ps)
 
 Closure changes
 ---------------

@@ -9,9 +9,11 @@ registers are defined in the interface specification. These notes give
 what the chip needs to place, connect, time, start and test the six
 copies.
 
-Every figure below comes from run 012, the first routed database, unless
-it names another run; the clock figures and the open items come from run
-021. No run is signed off yet (see Open items), and every figure that runs through a macro rests on the macros' typical-only
+The hand-off views are those of release 1.0, the final database of run 025
+(commit b7486c3), which is signed off. Every figure below names its run;
+the clock, power, view and scan figures come from run 025, and a figure
+that names run 012 (the first routed database) was not measured again.
+Every figure that runs through a macro rests on the macros' typical-only
 timing views, so such figures are estimates.
 
 Clocks
@@ -33,11 +35,11 @@ the block, from a clock mux beside its pin that selects ``scan_clk`` when
 
 The chip's clock trees must be balanced to the insertion delay inside the
 block. The table gives it as ``make measure-clocks`` measured it on the
-final database of run 023 with the sign-off's parasitics, with 5% on-chip
+final database of run 025 (release 1.0) with the sign-off's parasitics, with 5% on-chip
 variation: the mean arrival at the registers, which the port budgets count
 from, and the latest arrival at any register or macro clock pin.
 
-.. list-table:: Insertion delay inside the block, run 023
+.. list-table:: Insertion delay inside the block, run 025
    :header-rows: 1
 
    * - Clock
@@ -48,27 +50,27 @@ from, and the latest arrival at any register or macro clock pin.
      - Latest at FF (ps)
    * - ``core_clk``
      - 18,791
-     - 332.2
-     - 392.4
-     - 208.4
-     - 257.8
+     - 301.4
+     - 342.5
+     - 196.8
+     - 230.7
    * - ``dfi_clk``
      - 950
-     - 176.3
-     - 194.2
-     - 109.2
-     - 129.1
+     - 174.2
+     - 189.4
+     - 108.1
+     - 125.0
    * - ``ring_clk``
      - 211
-     - 133.4
-     - 138.0
-     - 82.0
-     - 84.8
+     - 132.6
+     - 137.2
+     - 81.9
+     - 84.6
 
-The latest ``core_clk`` arrival at SS is over the specification's 350 ps
-(see Open items). In scan shift ``scan_clk`` reaches the latest flop after
-417.9 ps at SS and 280.1 ps at FF, with 104.3 ps of skew at SS, measured on
-the same database. The skew
+Every functional clock is within the specification's 350 ps at SS. In
+scan shift ``scan_clk`` reaches the latest flop after 396.1 ps at SS
+(over the 350 ps, see Open items) and 258.5 ps at FF, with 71.6 ps of
+skew at SS, measured on the same database. The skew
 plan's achieved figures are in :doc:`skew_plan`. The Liberty views give the
 same trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
 clock pin, without on-chip variation (see Hand-off views).
@@ -80,7 +82,7 @@ Every port is registered right at the edge. The budgets below are the time
 outside the block, and they count from the mean clock arrival at the
 block's registers, as the table above gives it. For example, a scheduler
 input must arrive at the pin by 470 ps after the ``core_clk`` edge at the
-mean register (374.6 ps after the edge at the pin at SS), so the
+mean register (301.4 ps after the edge at the pin at SS, run 025), so the
 scheduler's own clock-to-output and wire get 470 ps of the 1,176 ps period.
 
 .. list-table:: Port budgets in functional mode (constraints, ``func.sdc``)
@@ -373,31 +375,34 @@ and arrivals. Setup and hold at every input port group, and the
 clock-to-output at every output port group, must agree within 5 ps. It
 also prints each clock's insertion delay as the view gives it.
 
-.. list-table:: Liberty views against the block, run 012 (``make views-check``)
+.. list-table:: Liberty views against the block, run 025 (``make views-check``)
    :header-rows: 1
 
    * - Corner
-     - Setup and hold at inputs
-     - Clock-to-output
-     - Against sign-off timing (5% on-chip variation)
+     - Worst difference, every input and output group
      - Clock tree in the view, ``core_clk`` (ps)
+     - ``dfi_clk`` (ps)
+     - ``ring_clk`` (ps)
    * - SS
-     - within 2.7 ps
-     - within 2.0 ps on 22 of 25 groups; view 6.7 ps early at ``sch_fl_ready[1]``, 5.5 at ``sch_wr_ready[1]``, 4.7 at ``sch_grant_valid``
-     - slack up to 37.4 ps better in the view, outputs up to 33.6 ps earlier (before the load fix)
-     - 298.8 to 389.4
+     - 0.77 ps
+     - 238.1 to 316.3
+     - 138.0 to 165.4
+     - 104.7 to 122.2
    * - FF
-     - within 2.7 ps
-     - within 2.7 ps on 22 of 25 groups; view 8.0 ps early at ``sch_fl_ready[1]``, 6.8 at ``sch_wr_ready[1]``, 5.9 at ``sch_grant_valid``
-     - slack up to 23.0 ps better in the view, outputs up to 19.8 ps earlier (before the load fix)
-     - 188.9 to 252.1
+     - 0.80 ps
+     - 158.1 to 215.1
+     - 88.6 to 112.9
+     - 66.7 to 77.1
 
-Both views therefore fail the 5 ps check at three outputs. These reach
-their pins over 27 to 34 fF of wire behind their output buffers, and the
-model takes its load axis from the buffer's own table, which leaves out
-the wire's resistance to the pin, so the view is early there. That is
-unsafe for setup at the chip. The figures against sign-off timing come
-from the on-chip variation that the views leave out (see Open items).
+Both views of release 1.0 pass the 5 ps check at every port group. In
+runs 012 to 023 the views were 5 to 8 ps early at two or three outputs,
+whose output buffers stood up to 171 um from their pins: the model takes
+the wire behind such a buffer as pin load and leaves out its resistance.
+Since commit 9e6fc10 every port buffer stands at its pin. The views give
+the clock trees without on-chip variation, so their insertion lies below
+the table of the clock section. How far the views lie from the block's
+sign-off timing, which has the on-chip variation, was measured on run 012
+only (see Open items).
 
 Power
 -----
@@ -424,13 +429,14 @@ cells. The drop in the package, the bumps and the chip's supply above
 the pads is not in it and has to fit in the chip's budget. Run 015
 measured 1.86% on VDD and 1.67% on VSS on run 012's placed database with
 run 012's workload power, and 1.60% and 1.86% with the rails' bumps
-swapped. On the routed database of run 019 the sign-off measured 2.53%
-on VDD and 1.84% on VSS, so the chip's budget above the pads must allow
+swapped. On the routed database of run 025 (release 1.0) the sign-off
+measured 2.53% on VDD and 1.84% on VSS (the drop map is
+runs/025-drop-map.png), so the chip's budget above the pads must allow
 for that much of the block's own drop. These are estimates, since the
 macros have typical views only. The drop analysis
 counts each ``fakeregfile_128x64`` at its Liberty power plus 1.4 mW and
 each ``fakeram_256x64`` at its Liberty power plus 1.2 mW, 75.7 mW for the
-14 macros of 112.7 mW in all.
+14 macros of 117.3 mW in all (run 025).
 
 Scan
 ----
@@ -442,9 +448,9 @@ load. ``scan_clk`` at 100 MHz then reaches every scan flop through the
 clock muxes. The interface specification gives the exact list of held
 pins. Only shift is a timed mode. The block has 16 chains, each within one
 clock domain, and ``make scan-shift`` shifted a pattern through every
-chain of run 012.
+chain of run 025.
 
-.. list-table:: Scan chains, run 012
+.. list-table:: Scan chains, run 025
    :header-rows: 1
 
    * - Chains
@@ -454,7 +460,7 @@ chain of run 012.
    * - 0 to 12
      - ``scan_in[12:0]``, ``scan_out[12:0]``
      - core
-     - 1,294 or 1,295
+     - 1,445
    * - 13 and 14
      - ``scan_in[14:13]``, ``scan_out[14:13]``
      - ``dfi``
@@ -464,15 +470,15 @@ chain of run 012.
      - ring
      - 207
 
-The block has 17,984 scan flops. The longest chain, 1,295 flops, sets the
-shift time, 12.95 us a load at 100 MHz. The flops of the reset
+The chains hold 19,940 flops. The longest, 1,445 flops, sets the shift
+time, 14.45 us a load at 100 MHz. The flops of the reset
 synchronizers are on no chain.
 
 Open items
 ----------
 
-Run 023 is signed off (SIGNOFF PASS), but the chip should plan for the
-items below, which lie outside the sign-off's checks.
+Release 1.0 (run 025) is signed off (SIGNOFF PASS), but the chip should
+plan for the items below, which lie outside the sign-off's checks.
 The block's own list of open items gives each with its figure. Where a row
 names run 012, its figure was not measured again.
 
@@ -481,14 +487,14 @@ names run 012, its figure was not measured again.
 
    * - Item
      - What integration sees
-   * - Clock insertion and skew
-     - ``core_clk`` insertion 392.4 ps and skew 104.3 ps at SS, against 350
-       and 80 ps. The write clock of hazard bank 0 is 38.0 ps early at SS,
-       outside its 20 +/- 15 ps window; every other macro offset is inside
-       it at SS and FF.
+   * - Clock insertion in scan shift
+     - ``scan_clk`` reaches the latest flop after 396.1 ps at SS, against
+       350 ps (run 025); the functional clocks, their skew and all 24 macro
+       offsets are within their targets at SS and FF. The tester's clock
+       edge must allow for it; shift runs at 100 MHz.
    * - Static IR drop
-     - 2.52% on VDD and 1.84% on VSS inside the block at the feed points
-       above (runs 021 and 023, an estimate on the macros' typical views). The
+     - 2.53% on VDD and 1.84% on VSS inside the block at the feed points
+       above (run 025, an estimate on the macros' typical views). The
        chip's own drop adds to it.
    * - Liberty views and on-chip variation
      - The views leave out the 5% on-chip variation and the 10% macro
@@ -501,15 +507,6 @@ names run 012, its figure was not measured again.
        and 19.8 ps at FF without on-chip variation, and 72.0 ps and 39.5 ps
        with it, so the chip's hold checks at the block's outputs need that
        margin.
-   * - Clock-to-output arcs
-     - Within 4.5 ps of the block at every port group at SS (runs 021 and 023). At
-       FF the view gives ``sch_fl_ready[1]`` 5.0 ps and ``sch_grant_valid``
-       5.5 ps earlier than the block, just over the 5 ps that ``make
-       views-check`` allows. Their port buffers stand 132.6 and 171.3 um
-       from the pins in run 023, and the wire behind them takes 36.3 and
-       48.7 ps at FF, which the view counts as pin load. The chip should
-       add 6 ps to these two arcs at FF until views from a run with the
-       buffers at their pins (commit 9e6fc10 on, run 025) replace them.
    * - Reset pins in the views
      - The views turn the block's bound on ``core_rst_n``, ``dfi_rst_n``
        and ``ring_rst_n`` (one core period from the pin to the reset

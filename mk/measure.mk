@@ -165,6 +165,13 @@ measure-selftest-views-bad: measure-selftest-database
 		> $(SELFTEST_DIR)/views_bad_lib/liberty.log 2>&1 || echo "measure-selftest: FAIL input: the driven view was not written"
 	$(call selftest_views,views_bad,$(SELFTEST_DIR)/views_bad_lib/wct_SS.lib)
 
+# The driven view must fail setup and hold at some input group. Until run
+# 025 the expectation named sch_grant_ready, where the driving cell had
+# moved both by more than 5 ps. With every port buffer at its pin (commit
+# 9e6fc10) it moves them by 1.1 and 3.2 ps there, and by 5 to 9 ps at the
+# response, lookup and scan inputs, so run 025's self-test missed on that
+# port alone while the driven view failed 39 groups.
+
 # One expectation, listed as a miss when it does not hold
 #   1 name
 #   2 shell condition
@@ -191,7 +198,7 @@ measure-selftest: $(addprefix measure-selftest-,$(SELFTEST_RUNS))
 	$(call selftest_expect,scan/bad_fails_only_broken,grep -Ev $(SELFTEST_BROKEN) $(SELFTEST_DIR)/scan_good.txt > $(SELFTEST_DIR)/scan_unbroken.txt && grep -Ev $(SELFTEST_BROKEN) $(SELFTEST_DIR)/scan_bad.txt | cmp -s - $(SELFTEST_DIR)/scan_unbroken.txt)
 	$(call selftest_expect,views/exit,grep -qx 1 $(SELFTEST_DIR)/views_bad/compare_SS.status)
 	$(call selftest_expect,views/good_inputs,grep -q '^PASS setup/sch_grant_ready/SS' $(SELFTEST_DIR)/views_good/compare_SS.txt && ! grep -Eq '^FAIL (setup|hold|untimed)/' $(SELFTEST_DIR)/views_good/compare_SS.txt)
-	$(call selftest_expect,views/bad_inputs,grep -q '^FAIL setup/sch_grant_ready/SS' $(SELFTEST_DIR)/views_bad/compare_SS.txt && grep -q '^FAIL hold/sch_grant_ready/SS' $(SELFTEST_DIR)/views_bad/compare_SS.txt)
+	$(call selftest_expect,views/bad_inputs,grep -q '^FAIL setup/' $(SELFTEST_DIR)/views_bad/compare_SS.txt && grep -q '^FAIL hold/' $(SELFTEST_DIR)/views_bad/compare_SS.txt)
 	@if [ -s $(SELFTEST_DIR)/misses ]; then echo "measure-selftest: $$(wc -l < $(SELFTEST_DIR)/misses) misses"; exit 1; fi
 
 # Static IR-drop map of both rails, from the sign-off's drop analysis of the

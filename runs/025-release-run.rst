@@ -1,10 +1,13 @@
-025 Release run of commit 9e6fc10
-==================================
+025 Release run of commit 9e6fc10: release 1.0
+==============================================
 
 Run 025 is ``make signoff`` on a clean clone with an empty build folder,
 on 13 threads (``WCT_THREADS=13 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record``).
 It is the first routed run with the clock-tree rules of run 024 and the
-first with every port buffer placed at its pin.
+first with every port buffer placed at its pin. Its final database, with
+the views committed as commit b7486c3, is release 1.0: SIGNOFF PASS, with
+scan_clk's insertion at SS the one target of the project's scripts that
+it misses.
 
 The run began on commit 8c9caaa at 07:25. During its global placement the
 cause of views-check's miss at FF was measured on run 023's database (see
@@ -214,16 +217,112 @@ every wire unchanged:
    worst slack max 10.27
    worst slack min 7.29
 
-Not finished
-------------
+Views and sign-off
+------------------
 
-The finish stage (fill, GDS) ended at 13:04, and the views were being
-written when the session's landing time came. The sign-off and the
-project's scripts come after them, so run 025 has no sign-off, no layout
-picture and no committed views yet, and runs/signoff.csv was not
-recorded. The clone and its build folder are kept
-under ``/var/cache``, and ``make signoff`` on the same commit goes on from
-the last stage whose inputs are unchanged.
+The finish stage (fill, GDS) ended at 13:04 on the first day, and the
+session ended while the views were written. In the next session ``make
+signoff`` ran again in the same clone and build folder. Every stage
+through ``6_final`` was kept by its hash, and ``make views`` wrote the
+views again. The sign-off's ``rebuilt`` check then failed on all three
+committed views, which were still run 023's: the LEF's obstructions end
+at 156.267 um against 156.331, and the Liberty views differ in 1,731 (FF)
+and 1,811 (SS) entries, for example the pin capacitance of ``core_clk``,
+now 3.1 fF at FF against 9.6 (the tree of run 024 starts with a
+``BUFx16f`` at the pin). That sign-off was stopped after five minutes.
+The views that the run had built were committed as commit b7486c3, which
+changes nothing but ``views/``, the clone was moved to that commit, and
+``make signoff`` ran from 13:23. No input of a flow stage had changed, so
+every stage was kept again and only the views were written anew (6
+minutes).
+
+The sign-off (``signoff run signoff/wct.toml -j 10 --record``, 49 minutes)
+gave SIGNOFF PASS with 28 checks passed; ``lock`` was not applicable in
+the clone, and ``signoff lock`` in the project's own checkout gave LOCK
+PASS. runs/025-signoff.txt holds its lines. Its figures:
+
+.. list-table:: Sign-off of run 025 (run 023 in brackets)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup, SS, func
+     - +10.3 ps (+14.1)
+   * - Hold, worst
+     - +3.6 ps at FF in shift (+8.2); +8.0 ps at FF in func
+   * - Slew, worst at SS
+     - 276.6 ps against 320, at a scan enable pin
+   * - Router violations, DRC
+     - 0, 0 (the deck's windows)
+   * - Wire, vias
+     - 858.9 mm, 1.42 million
+   * - Standard-cell area, cells placed
+     - 18,197 um2, 118,014
+   * - Power (TT, workload)
+     - 117.3 mW, 75.7 of it in the macros (estimate)
+   * - Static IR drop
+     - 2.53% on VDD, 1.84% on VSS (estimate)
+   * - Mutants caught
+     - 93.3%, control 95.0%
+
+The drop map (runs/025-drop-map.png, ``make drop-map`` on this sign-off's
+drop analysis) shows VDD on the left and VSS on the right on one scale
+from 0 to 17.70 mV; the worst drop is at the supply pins of the macro in
+the top left corner, and among the cells the drop is highest in the left
+half of the core. The layout picture is runs/025-final.png.
+
+Project scripts
+---------------
+
+.. list-table:: The project's scripts on run 025's final database
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``make measure``, clocks
+     - core_clk at SS: insertion 342.5 ps, skew 71.6 ps (met; run 023:
+       392.4 and 104.3); at FF 230.7 and 53.9. dfi_clk and ring_clk met.
+       All 24 planned offsets within 15 ps of 20 ps early at SS (12.5 to
+       28.2 ps) and at FF (7.8 to 17.8 ps). scan_clk at SS: skew 71.6 ps,
+       insertion 396.1 ps against 350 (missed; run 023: 417.9); at FF
+       258.5 ps
+   * - ``make measure``, cells
+     - 4,238 hold buffers, 309.0 um2, 1.70% of the standard-cell area;
+       SLVT 12.17% of the cells; utilization outside the macros 66.15%
+   * - ``make scan-shift``
+     - 16 chains, 19,940 flops, every chain shifted
+   * - ``make measure-selftest``
+     - 18 of 19 expectations held; ``views/bad_inputs`` missed (below)
+   * - ``make reset-x``
+     - 421 core cycles checked, 0 unknown
+   * - ``make views-check``
+     - every input and output group within 5 ps at both corners: worst
+       difference 0.77 ps at SS and 0.80 ps at FF (run 023: 5.5 ps at FF
+       at ``sch_grant_valid``)
+
+scan_clk reaches the core tree's mux through its input buffer and two
+repeaters that global-route repair put on the long net from the
+``scan_clk`` pin (31.1, 27.7 and 24.3 ps at SS), and then through the
+mux's scan select and the mux itself (20.3 and 22.8 ps), 105.8 ps in all
+before the tree, whose own insertion is the core tree's. The functional
+clock enters the same tree through one ``BUFx16f`` at its pin. The miss
+stays open (``signoff/pending``, row measure-clocks).
+
+The self-test's expectation ``views/bad_inputs`` named one port,
+``sch_grant_ready``, where the view written with the driving cell had
+moved setup and hold by more than 5 ps. With the port buffer at its pin
+the driving cell now moves them there by 1.1 and 3.2 ps, and the driven
+view failed 39 other groups, 14 of them setup or hold at inputs (the
+response, lookup and scan inputs, 5.1 to 9.0 ps apart). The check caught
+the bad view; the expectation was tied to a port. After the run the
+expectation asks for a setup and a hold miss at any input group
+(``mk/measure.mk``); on this run's self-test outputs it holds for the
+driven view and misses for the good one, evaluated by hand with the same
+two ``grep`` commands. The self-test of run 025 itself stays a miss.
+
+runs/signoff.csv holds this sign-off's figures (``--record``). Since the
+pending list is not empty, ``signoff run signoff/wct.toml --release`` was
+not run.
 
 What was not traced: the step of the fresh global route that spoiled the
 slew of ``net4078``, and why its hold repair stopped 8.45 ps short of its

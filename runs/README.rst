@@ -212,10 +212,26 @@ only, so every figure that crosses a macro is an estimate as well.
      - 
      - 
    * - :doc:`025-release-run`
-     - ``make signoff`` from a clean clone of commit 9e6fc10: routed, ECO with every net routed again, two threshold swaps; finished and writing its views at the session's end, no sign-off
-     - +10.27 (flow's extraction after the swaps); -9.10 at global route
-     - 0 (after the swaps)
-     - +7.29 (flow's extraction); +1.55 at global route
+     - ``make signoff`` from a clean clone (commit 9e6fc10, then b7486c3 with the views that it built): routed, ECO with every net routed again, two threshold swaps, views, SIGNOFF PASS (28 checks); the project's scripts pass but for scan_clk insertion at SS
+     - +10.3 (sign-off, routed); -9.10 at global route
+     - 0
+     - +3.6 (FF, shift); +8.0 (FF, func)
      - 0
      - 0 after six router iterations, and after seven in the ECO
+     - 18,197
+   * - :doc:`026-eco-readback-probe`
+     - the router on run 025's routed database with nothing changed, its first iteration only; no database written
+     - 
+     - 
+     - 
+     - 
+     - 1,524 by 90% of the first iteration, then a stop (DRT-1231)
+     - 
+   * - :doc:`027-eco-kept-wires`
+     - ECO that keeps the untouched wires on run 025's routed database (commit 1bb6bc8); under way at the landing
+     - 
+     - 
+     - 
+     - 
+     - 
      - 

@@ -11,16 +11,16 @@ wct,bench_lookups_per_kcycle,1500
 wct,bench_window_end_ns,6381.8
 wct,bench_window_start_ns,1677.8
 wct,bench_writes_per_kcycle,1000
-wct,cell_area_um2,18221
+wct,cell_area_um2,18196.7
 wct,core_area_um2,33125.8
 wct,die_area_um2,34740.1
 wct,excepted_endpoints,358
 wct,exceptions,22
-wct,hold_slack_ns,0.008152
+wct,hold_slack_ns,0.003626
 wct,max_delays_ns,1.176
 wct,period_ns,1.176
-wct,power_mw,117.972
-wct,setup_slack_ns,0.014138
+wct,power_mw,117.341
+wct,setup_slack_ns,0.010265
 wct,synth_cells,111520
-wct,timed_endpoints,84206
-wct,wire_length_um,863526
+wct,timed_endpoints,84134
+wct,wire_length_um,858928

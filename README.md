@@ -7,30 +7,32 @@ in flight, and reports when a write group is flushed or persisted. The block
 is one flat level, `wct`, hardened on ASAP7 at 850 MHz with 14 SRAM macros,
 and is placed six times on the server chip.
 
-![wct routed, M2 to M7, run 023](runs/023-final.png)
+![wct routed, M2 to M7, run 025 (release 1.0)](runs/025-final.png)
 
-The final database of run 023 is **signed off**: `signoff run` gave
-SIGNOFF PASS (29 checks passed) on it. Run 023 took run 021's routed
-database (run 021 rebuilt the design from the committed files of commit
-69a8da4), routed every net again in the ECO stage of commit aa56b58 and
-swapped 19 cells to faster threshold flavours in the stage of commit
-fdf411d; the figures below come from it. It was not a `make signoff` from
-a clean checkout, so release 1.0 is not made.
+**Release 1.0 is signed off.** It is commit b7486c3, and its database is
+the final one of run 025: `make signoff` in a clean clone, which gave
+SIGNOFF PASS (28 checks passed, none failed). The figures below come from
+that run. The run began with an empty build folder on commit 9e6fc10; the
+views that it built were then committed as b7486c3, which changes nothing
+else, and `make signoff` went on in the same clone and build folder, where
+every flow stage was kept by the hash of its inputs (runs/025).
 
-The flow has changed since run 023: new clock-tree rules (commits f6e1f87
-and 75022fa, run 024) and port buffers placed at their pins (commit
-9e6fc10). Run 025 is `make signoff` from a clean clone of commit 9e6fc10.
-It routed to no violation, and after the ECO's routing of every net and
-two threshold swaps the flow's own extraction read setup +10.27 ps and hold
-+7.29 ps. The session ended while its views were written, so it has no sign-off yet
-(runs/025), and its figures are not in the table below.
+The project's scripts on that database: `make measure` meets every clock
+target but one, scan_clk's insertion in scan shift (396.1 ps against 350
+at SS); `make scan-shift`, `make reset-x` and `make views-check` (both
+Liberty views within 0.8 ps of the block) pass; `make measure-selftest`
+missed one expectation, which named a port that the new port buffers no
+longer move, and was widened after the run (runs/025).
 
-Open, in `signoff/pending` and outside the sign-off's checks: core_clk
-misses its insertion and skew targets at SS; lookups fall below 1,500 a
-kcycle on some workload seeds (three attempts on the bench, none landed);
-the FF Liberty view of run 023 is 5.0 and 5.5 ps off at two outputs, whose
-port buffers stood far from their pins. runs/023 to runs/025 record the
-last runs.
+Open, in `signoff/pending` and outside the sign-off's checks: scan_clk
+insertion at SS; lookups below 1,500 a kcycle on 17 of 40 workload seeds
+(three attempts on the bench, none landed); the bench rows that name what
+the bench cannot see. `signoff run --release` was not run, since the
+pending list is not empty.
+
+Since release 1.0 the ECO stage keeps every wire that it does not touch
+(commit 1bb6bc8, after the probe of run 026). Run 027 is its first run, on
+run 025's routed database; runs/027 gives where it stood at the landing.
 
 ## Targets
 
@@ -39,28 +41,44 @@ last runs.
 | Writes granted, sustained, 8 banks | at least 1,000 a kcycle | 1,000 on the sign-off seed; 1,000.0 on all 40 seeds (`make bench-seeds`) | bench `test=workload` |
 | Lookups taken, sustained, 8 banks | at least 1,500 a kcycle | 1,500 on the sign-off seed; below 1,500 on 17 of 40 seeds, minimum 1,494.0 (missed) | bench `test=workload` |
 | Lookup latency without conflicts | at most 6 cycles | at most 6 in the directed cases, replay queue busy included | bench `test=hazard` |
-| Writes in flight | 1,024 | 1,024, CAM high-water 72 of 96 | bench `test=inflight` |
-| Logic cells, synthesized | at most 150,000 (1.5 x 100,000) | 115,317 | runs/019 (same synthesis in run 021) |
-| Utilization, cells over the core outside the macros | 56% at the start | 61.6% at the floorplan on the frozen outline (over), 66.2% in the final database | runs/019 and runs/023 |
-| Setup at SS, routed and extracted | 0 ps or better | +14.1 ps (met); +263.5 ps at TT, +351.8 ps at FF | runs/023 |
-| Hold, both modes, SS and FF, routed and extracted | 0 ps or better | met; worst +8.2 ps at FF in both modes | runs/023 |
-| Detailed routing | no violation | 0 after seven iterations of the ECO's routing of every net (119.3 minutes on 13 threads) | runs/023 |
-| DRC and LVS | clean | clean (DRC on the sign-off's windows) | runs/023 |
-| Slew at SS | at most 320 ps | met at every corner | runs/023 |
-| SLVT cells | at most 25% | 12.42% | runs/023 |
-| Global-route overflow | 0 | 0; M2 at 64% and M3 at 57% of their derated tracks | runs/021 |
-| Skew among unscheduled sinks, core_clk | at most 80 ps | 104.3 ps at SS (missed), 77.9 at FF | runs/023 |
-| Insertion delay, core_clk | at most 350 ps | 392.4 ps at SS (missed), 257.8 at FF | runs/023 |
-| Planned macro clock offset, 20 ps early | within 15 ps at SS and FF | 23 of 24 pins at SS (bank 0 wclk 38.0 ps), 24 of 24 at FF | runs/023 |
-| Hold buffers | under 10% of cell area | 4,229 buffers, 1.69% of standard-cell area | runs/023 |
-| Static IR drop | at most 3% a rail | 2.52% on VDD, 1.84% on VSS | runs/023 |
-| Scan shift through every chain | every chain | 16 chains, 19,940 flops | runs/023 |
-| Die area, frozen outline | 34,740 um2 | 34,740 um2 | runs/023 |
+| Writes in flight | 1,024 | 1,024, CAM high-water 73 of 96 | sign-off bench, run 025 |
+| Logic cells, synthesized | at most 150,000 (1.5 x 100,000) | 111,520 cells, 102,429 of them logic (the sign-off's count) | runs/025 |
+| Utilization, cells over the core outside the macros | 56% at the start | 61.6% at the floorplan on the frozen outline (over), 66.15% in the final database | runs/019 and runs/025 |
+| Setup at SS, routed and extracted | 0 ps or better | +10.3 ps (met); +266.2 ps at TT, +353.7 ps at FF | runs/025 |
+| Hold, both modes, SS and FF, routed and extracted | 0 ps or better | met; worst +3.6 ps at FF in shift, +8.0 ps at FF in func | runs/025 |
+| Detailed routing | no violation | 0 after seven iterations of the ECO's routing of every net (106.2 minutes on 13 threads) | runs/025 |
+| DRC and LVS | clean | clean (DRC on the sign-off's windows) | runs/025 |
+| Slew at SS | at most 320 ps | met at every corner; worst 276.6 ps at SS | runs/025 |
+| SLVT cells | at most 25% | 12.17% | runs/025 |
+| Global-route overflow | 0 | 0; M2 at 64% and M3 at 57% of their derated tracks | runs/025 |
+| Skew among unscheduled sinks, core_clk | at most 80 ps | 71.6 ps at SS, 53.9 at FF (met) | runs/025 |
+| Insertion delay, core_clk | at most 350 ps | 342.5 ps at SS, 230.7 at FF (met) | runs/025 |
+| Insertion delay, scan_clk in shift | at most 350 ps | 396.1 ps at SS (missed), 258.5 at FF; skew 71.6 ps | runs/025 |
+| Insertion delay and skew, dfi_clk and ring_clk | 350 and 80 ps | 189.4 and 20.1 ps, 137.2 and 12.2 ps at SS (met) | runs/025 |
+| Planned macro clock offset, 20 ps early | within 15 ps at SS and FF | 24 of 24 pins at SS (12.5 to 28.2 ps) and at FF (7.8 to 17.8 ps) | runs/025 |
+| Hold buffers | under 10% of cell area | 4,238 buffers, 1.70% of standard-cell area | runs/025 |
+| Static IR drop | at most 3% a rail | 2.53% on VDD, 1.84% on VSS (drop map runs/025-drop-map.png) | runs/025 |
+| Scan shift through every chain | every chain | 16 chains, 19,940 flops | runs/025 |
+| Liberty views against the block | within 5 ps at every port group | 0.77 ps at SS, 0.80 ps at FF | runs/025 |
+| Die area, frozen outline | 34,740 um2 | 34,740 um2 | runs/025 |
 
 Timing figures are from the sign-off's own extraction of the routed
 design. Every path through a macro, the power and the IR drop rest on the
 macros' typical-only views, with a 10% derate on timing, so they are
 estimates.
+
+## Releases
+
+Release 1.0 is commit b7486c3. Its database is the final one of run 025
+(`make signoff` on a clean clone, SIGNOFF PASS, runs/025 and the run 025
+rows of runs/signoff.csv), and its hand-off views are the committed
+`views/wct.lef`, `views/wct_SS.lib` and `views/wct_FF.lib`, which the
+sign-off's `rebuilt` check found equal to the ones that the run built.
+doc/integration.rst gives the chip what it needs for the six copies, and
+doc/skew_plan.rst the clock plan as built. The open items above stay open
+in release 1.0. Later commits on main change the flow's ECO stage and the
+project's scripts, not the design; they are not signed off until a run
+of theirs is.
 
 ## RTL freeze
 
@@ -100,7 +118,8 @@ none of these checks judges timing; the pass alone took about 20 minutes.
 The setting enters the stage's hash, so such a placement never stands in
 for the flow's own.
 
-A clean clone of commit d384f05 ran `.ci/run` in 829 seconds (13.8
+CI itself passed in 714 seconds for commit d0ea9d4. A clean clone of
+commit d384f05 ran `.ci/run` in 829 seconds (13.8
 minutes) on this machine, beside a sign-off run, and one of commit e9131b1
 in 840 seconds, against the 20 aimed at. The parts of the second took:
 synthesis 5.2 minutes, global placement 1.5, detailed placement 3.6, the
@@ -123,14 +142,17 @@ mode that uses it, planned offsets, hold-buffer area, SLVT share,
 utilization), `make scan-shift`, `make measure-selftest`, `make reset-x`
 and `make views-check`. With one flat level there is no flat-timing script
 to write: sign-off times the whole design as it stands. The ECO stage
-repairs slew, setup and hold on the routed parasitics and then routes
-every net again from its guides. With the untouched wires kept, its router
-reported faults on the wires of nets with a non-default rule, which the
-DRC deck passed, and stopped twice (runs/022 and runs/023). That takes about
-two hours and 46 GB by the router's own count, so `make signoff` wants the
-machine to itself. The threshold-swap stage after it mends the setup that
-the new wires cost by swapping cells to faster flavours, which keeps every
-wire.
+repairs slew, setup and hold on the routed parasitics and routes again
+only the nets that it touched; every other wire stays (since commit
+1bb6bc8). The router misreads the kept wires of the clock nets that carry
+a non-default rule (run 026), so those nets leave their rule while it
+runs and get it back after. A start that stops on a pin without an access
+point lists that net, and make starts the stage again, three times at
+most. Release 1.0 (run 025) was built with the stage before that change,
+which routed every net again from its guides (about two hours and 46 GB
+by the router's own count), so `make signoff` wants the machine to
+itself. The threshold-swap stage after it mends setup that the new wires
+cost by swapping cells to faster flavours, which keeps every wire.
 
 ## Other targets
 
@@ -139,7 +161,7 @@ wire.
 | `make synth`, `floorplan`, `place` | one flow stage each, saved as a database in `build/wct` |
 | `make cts` | clock trees and macro taps (`4_1_cts`), scan reorder and hold repair (`4_cts`) |
 | `make global-route`, `route` | global routing with setup and hold repair (`5_1_grt`), detailed routing (`5_route`) |
-| `make eco`, `vt-swap`, `finish` | ECO on the routed database with every net routed again (`5_2_eco`), threshold swaps for setup on its extracted wires (`5_3_vt`), fill, GDS, DEF, netlist and SPEF (`6_final`) |
+| `make eco`, `vt-swap`, `finish` | ECO on the routed database, routing the touched nets again (`5_2_eco`), threshold swaps for setup on its extracted wires (`5_3_vt`), fill, GDS, DEF, netlist and SPEF (`6_final`) |
 | `make picture`, `picture-final`, `picture-congestion` | layout pictures of the placed and final databases, and the wire-demand heat map of the global routes |
 | `make bench` | every bench run outside sign-off |
 | `make bench-banks6` | the bench at six hazard banks |
