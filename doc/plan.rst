@@ -606,7 +606,14 @@ Run 023's tree was built before the last three rules (the pin's
 a delay buffer stayed while the ungated registers arrived more than 10 ps
 later on average than the gated ones, which kept a 24 ps buffer at the
 root of the ungated registers. Run 024 read the three at the clock-tree
-stage on placement wires only.
+stage on placement wires only. Run 025 is the first routed run with all of
+them: ``core_clk`` reaches its latest register after 342.5 ps at SS, with
+71.6 ps of skew (run 023: 392.4 and 104.3). In shift mode ``scan_clk``
+takes 396.1 ps at SS, over the limit: from its pin it passes an input
+buffer and two repeaters (83.1 ps together), which the flow's repair put
+on the one net that feeds all three muxes, and then the scan select and
+the mux (43.1 ps) before the core tree. :doc:`skew_plan` gives every
+achieved figure.
 
 The ``dfi_clk`` tree (about 950 registers) and the ``ring_clk`` tree
 (about 210) take about 220 and 160 ps at SS and need no budget of their
