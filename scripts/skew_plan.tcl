@@ -51,6 +51,15 @@ proc results {folder mode corner} {
             dict set figures $name $value
         } elseif {[regexp {^(PASS|FAIL) offset/(\S+): \S+ ps early, planned (\S+) within (\S+)$} $line -> verdict name plan window]} {
             dict set figures plan/[offset_pin $name] [list $plan $window]
+        } elseif {[regexp {^(PASS|FAIL) (insertion|skew)/(\S+)/(ss|ff): \S+ ps against (\S+) ps} $line -> verdict kind clock corner limit]} {
+            dict set figures limit/$kind/$clock $limit
+        } elseif {[regexp {^(PASS|FAIL) plan/\S+/(\S+): \d+ pins planned \S+ ps early, (.+)$} $line -> verdict pin reason]} {
+            if {[dict exists $figures reason/$pin] && [dict get $figures reason/$pin] ne $reason} {
+                stop "$path: two reasons for macro clock pins named $pin"
+            }
+            dict set figures reason/$pin $reason
+        } elseif {[regexp {^(PASS|FAIL) (insertion|skew|offset|plan)/} $line]} {
+            stop "$path: cannot read the line '$line'"
         } elseif {[regexp {^(PASS|FAIL) \S+: } $line]} {
             continue
         } elseif {[string trim $line] ne ""} {
@@ -94,9 +103,10 @@ foreach mode $modes {
     foreach name [lsort [dict keys $ss sinks/*]] {
         set clock [lindex [split $name /] 1]
         set row [list "``$clock``" $mode [dict get $ss $name]]
-        foreach kind {insertion_ps skew_ps} {
+        foreach kind {insertion skew} {
+            lappend row "at most [figure $ss limit/$kind/$clock]"
             foreach corner {ss ff} figures [list $ss $ff] {
-                lappend row [format %.1f [figure $figures $kind/$clock/$corner]]
+                lappend row [format %.1f [figure $figures ${kind}_ps/$clock/$corner]]
             }
         }
         lappend clock_rows $row
@@ -116,7 +126,8 @@ foreach name [lsort -dictionary [dict keys $ss offset/*]] {
     set achieved_ss [figure $ss offset/$pin]
     set achieved_ff [figure $ff offset/$pin]
     set met [expr {abs($achieved_ss - $plan) <= $window && abs($achieved_ff - $plan) <= $window}]
-    lappend offset_rows [list "``$pin``" $plan [format %.1f $achieved_ss] [format %.1f $achieved_ff] [expr {$met ? "yes" : "no"}]]
+    set reason [figure $ss reason/[lindex [split $pin /] end]]
+    lappend offset_rows [list "``$pin``" $reason $plan [format %.1f $achieved_ss] [format %.1f $achieved_ff] [expr {$met ? "yes" : "no"}]]
 }
 if {[llength $offset_rows] == 0} {
     stop "the functional results hold no planned offset"
@@ -133,11 +144,13 @@ append text "mean of its clock's registers. The macro clock pins load the trees 
 append text "capacitance of the macros' typical-only views, so the offsets are\n"
 append text "estimates.\n\n"
 append text "Clocks\n------\n\n"
-append text [table "14 8 8 10 10 10 10" {Clock Mode Sinks {Insertion SS (ps)} {Insertion FF (ps)} {Skew SS (ps)} {Skew FF (ps)}} $clock_rows]
+append text "The plan columns are the specification's limits, which hold for each clock\n"
+append text "in the mode that uses it.\n\n"
+append text [table "12 7 7 9 9 9 9 9 9" {Clock Mode Sinks {Insertion plan (ps)} {Insertion SS (ps)} {Insertion FF (ps)} {Skew plan (ps)} {Skew SS (ps)} {Skew FF (ps)}} $clock_rows]
 append text "\nPlanned offsets\n---------------\n\n"
 append text "Every offset is planned in ``scripts/measure_offsets.txt`` and must be met\n"
 append text "within $window ps at both corners.\n\n"
-append text [table "40 10 12 12 8" {{Macro clock pin} {Plan (ps early)} {SS (ps early)} {FF (ps early)} Met} $offset_rows]
+append text [table "30 24 8 10 10 6" {{Macro clock pin} Reason {Plan (ps early)} {SS (ps early)} {FF (ps early)} Met} $offset_rows]
 
 set channel [open $output w]
 puts -nonewline $channel $text
