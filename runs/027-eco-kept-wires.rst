@@ -25,3 +25,71 @@ the router ran:
 It stopped with DRT-1231 at the end of the router's first iteration, on
 the pin that run 026 had named, and make started the stage again with
 ``net8311`` among the touched nets (901).
+
+The second start routed to no violation in six iterations and 18.3 minutes
+of the router on 13 threads, with a peak of 45.7 GB by its own count
+(run 025's ECO, every net routed again: seven iterations, 106.2 minutes,
+47.8 GB):
+
+.. code-block:: text
+
+   [INFO FLW-0035] 1 nets from .../5_2_eco_stuck_nets.txt lose their wires too.
+   [INFO FLW-0030] ECO touched 901 nets; every other wire is kept, 541 kept nets leave their non-default rule during routing.
+   [INFO FLW-0034] ECO routing left 0 violations.
+
+.. list-table:: ECO router of the second start, 13 threads
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Violations after it
+     - 2,813
+     - 96
+     - 53
+     - 3
+     - 3
+     - 0
+   * - Time (min)
+     - 8.2
+     - 8.4
+     - 0.5
+     - 0.5
+     - 0.2
+     - 0.6
+
+Pin access took 4.8 minutes before the iterations, and the stage's edits
+about 6. The two starts took 20.6 and 30.7 minutes, 51 in all, against
+about 2 hours for run 025's ECO stage.
+
+A comparison of every net's wire in ``5_route`` and ``5_2_eco`` (length
+and segment count, written by ``tests/probes/wire_dump.tcl`` for each
+database and compared line by line) gave
+117,068 of the 118,100 routed nets unchanged, 1,032 changed and 452 new
+(the nets of the new buffers). About 450 of the changed nets are touched
+ones; the other 580 or so were redrawn by the router's later iterations
+around the violations, which may rip up kept wires.
+
+Threshold swaps, finish and views
+---------------------------------
+
+On the extraction of the ECO's wires the flow read setup +14.02 ps and
+hold +7.50 ps (run 025: +9.02 and +7.29 before its two swaps), so the
+stage planned no swap:
+
+.. code-block:: text
+
+   worst slack max 14.02
+   worst slack min 7.50
+   [INFO FLW-0041] 0 threshold swaps planned.
+
+Fill and GDS followed, and ``make views`` wrote the views. The sign-off's
+``rebuilt`` check failed on the two Liberty views, which were still run
+025's (about 950 entries differ at SS, port capacitances and constraints
+of a few picoseconds); the LEF was equal. That sign-off was stopped, the
+views were committed as commit 2ab3c35, the clone was moved to it, and
+``make signoff`` ran again from 16:25, keeping every stage by its hash.

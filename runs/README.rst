@@ -228,10 +228,10 @@ only, so every figure that crosses a macro is an estimate as well.
      - 1,524 by 90% of the first iteration, then a stop (DRT-1231)
      - 
    * - :doc:`027-eco-kept-wires`
-     - ECO that keeps the untouched wires on run 025's routed database (commit 1bb6bc8); under way at the landing
+     - ECO that keeps the untouched wires on run 025's routed database (commit 1bb6bc8, views committed as 2ab3c35): two starts, 0 violations in 18.3 minutes of routing, no threshold swap; sign-off under way (record)
+     - +14.02 (flow's extraction)
      - 
-     - 
-     - 
-     - 
-     - 
+     - +7.50 (flow's extraction)
+     - 0
+     - 0 after six iterations of the ECO's router
      - 
