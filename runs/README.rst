@@ -235,3 +235,11 @@ only, so every figure that crosses a macro is an estimate as well.
      - 0
      - 0 after six iterations of the ECO's router
      - 
+   * - :doc:`028-scan-clock-probe`
+     - clock trees again on run 025's placement with the scan_clk pin's BUFx16f driving the core root's scan side; no routing
+     - -1.98 (clock trees, placement wires)
+     - -0.002
+     - +5.01
+     - 
+     - 
+     - 
