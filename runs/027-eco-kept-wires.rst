@@ -93,3 +93,38 @@ Fill and GDS followed, and ``make views`` wrote the views. The sign-off's
 of a few picoseconds); the LEF was equal. That sign-off was stopped, the
 views were committed as commit 2ab3c35, the clone was moved to it, and
 ``make signoff`` ran again from 16:25, keeping every stage by its hash.
+
+Sign-off
+--------
+
+The sign-off (``signoff run signoff/wct.toml -j 10 --record``, 48 minutes)
+gave SIGNOFF PASS with 28 checks passed; runs/027-signoff.txt holds its
+lines. The ``rebuilt`` check found the committed views equal to the ones
+that the run built.
+
+.. list-table:: Sign-off of run 027 (run 025 in brackets)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup, SS, func
+     - +14.0 ps (+10.3)
+   * - Hold, worst
+     - +5.5 ps at FF in shift (+3.6); +7.5 ps at FF in func (+8.0)
+   * - Slew, worst at SS
+     - 286.6 ps against 320, at a scan enable pin (276.6)
+   * - Router violations, DRC
+     - 0, 0 (the deck's windows)
+   * - Wire, vias
+     - 858.8 mm, 1.42 million (858.9 mm)
+   * - Standard-cell area, cells placed
+     - 18,197 um2, 118,014 (the same)
+   * - Power (TT, workload)
+     - 117.3 mW, 75.7 of it in the macros (estimate; the same)
+   * - Static IR drop
+     - 2.53% on VDD, 1.84% on VSS (estimate; the same)
+   * - Mutants caught
+     - 93.3%, control 95.0% (the same)
+
+The drop map is runs/027-drop-map.png and the layout picture
+runs/027-final.png.
