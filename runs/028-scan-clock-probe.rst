@@ -54,7 +54,12 @@ core tree's (311.0 against 316.6 ps at the first stage's estimate) with no
 delay buffer left, so it cannot be brought later than that without one;
 the hold repair covers the shift paths between the trees.
 
-Run 025's routed insertion (396.1 ps) lay 4.3 ps over its placement
-figure. The same offset would leave scan_clk at about 347 ps routed, 3 ps
-under the limit, so the next routed run has to show it. The change is in
+The routed insertion lay 4.3 ps over the placement figure in run 025
+(396.1 ps) and 8.0 ps over it in run 027 (399.8 ps, the same trees with
+the ECO that keeps the untouched wires). The same offsets would leave
+scan_clk at 347 to 351 ps routed, about where core_clk stands (342.5 and
+343.7 ps routed in runs 025 and 027), since scan_clk now reaches the core
+tree as fast as core_clk does. Whether it meets 350 ps is for the next
+routed run to show; more margin would have to come from the core tree
+itself. The change is in
 ``flow/cts.tcl`` since this probe, and no routed run has used it yet.
