@@ -9,9 +9,9 @@ registers are defined in the interface specification. These notes give
 what the chip needs to place, connect, time, start and test the six
 copies.
 
-The hand-off views are those of release 1.0, the final database of run 025
-(commit b7486c3), which is signed off. Every figure below names its run;
-the clock, power, view and scan figures come from run 025, and a figure
+The hand-off views are those of release 1.0, the final database of run 027
+(commit 2ab3c35), which is signed off. Every figure below names its run;
+the clock, power, view and scan figures come from run 027, and a figure
 that names run 012 (the first routed database) was not measured again.
 Every figure that runs through a macro rests on the macros' typical-only
 timing views, so such figures are estimates.
@@ -35,11 +35,11 @@ the block, from a clock mux beside its pin that selects ``scan_clk`` when
 
 The chip's clock trees must be balanced to the insertion delay inside the
 block. The table gives it as ``make measure-clocks`` measured it on the
-final database of run 025 (release 1.0) with the sign-off's parasitics, with 5% on-chip
+final database of run 027 (release 1.0) with the sign-off's parasitics, with 5% on-chip
 variation: the mean arrival at the registers, which the port budgets count
 from, and the latest arrival at any register or macro clock pin.
 
-.. list-table:: Insertion delay inside the block, run 025
+.. list-table:: Insertion delay inside the block, run 027
    :header-rows: 1
 
    * - Clock
@@ -50,26 +50,26 @@ from, and the latest arrival at any register or macro clock pin.
      - Latest at FF (ps)
    * - ``core_clk``
      - 18,791
-     - 301.4
-     - 342.5
-     - 196.8
-     - 230.7
+     - 303.3
+     - 343.7
+     - 198.3
+     - 231.6
    * - ``dfi_clk``
      - 950
-     - 174.2
-     - 189.4
-     - 108.1
-     - 125.0
+     - 174.1
+     - 189.5
+     - 108.0
+     - 125.1
    * - ``ring_clk``
      - 211
-     - 132.6
-     - 137.2
-     - 81.9
-     - 84.6
+     - 132.9
+     - 137.8
+     - 82.0
+     - 85.0
 
 Every functional clock is within the specification's 350 ps at SS. In
-scan shift ``scan_clk`` reaches the latest flop after 396.1 ps at SS
-(over the 350 ps, see Open items) and 258.5 ps at FF, with 71.6 ps of
+scan shift ``scan_clk`` reaches the latest flop after 399.8 ps at SS
+(over the 350 ps, see Open items) and 261.1 ps at FF, with 72.1 ps of
 skew at SS, measured on the same database. The skew
 plan's achieved figures are in :doc:`skew_plan`. The Liberty views give the
 same trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
@@ -82,7 +82,7 @@ Every port is registered right at the edge. The budgets below are the time
 outside the block, and they count from the mean clock arrival at the
 block's registers, as the table above gives it. For example, a scheduler
 input must arrive at the pin by 470 ps after the ``core_clk`` edge at the
-mean register (301.4 ps after the edge at the pin at SS, run 025), so the
+mean register (303.3 ps after the edge at the pin at SS, run 027), so the
 scheduler's own clock-to-output and wire get 470 ps of the 1,176 ps period.
 
 .. list-table:: Port budgets in functional mode (constraints, ``func.sdc``)
@@ -429,14 +429,14 @@ cells. The drop in the package, the bumps and the chip's supply above
 the pads is not in it and has to fit in the chip's budget. Run 015
 measured 1.86% on VDD and 1.67% on VSS on run 012's placed database with
 run 012's workload power, and 1.60% and 1.86% with the rails' bumps
-swapped. On the routed database of run 025 (release 1.0) the sign-off
+swapped. On the routed database of run 027 (release 1.0) the sign-off
 measured 2.53% on VDD and 1.84% on VSS (the drop map is
-runs/025-drop-map.png), so the chip's budget above the pads must allow
+runs/027-drop-map.png), so the chip's budget above the pads must allow
 for that much of the block's own drop. These are estimates, since the
 macros have typical views only. The drop analysis
 counts each ``fakeregfile_128x64`` at its Liberty power plus 1.4 mW and
 each ``fakeram_256x64`` at its Liberty power plus 1.2 mW, 75.7 mW for the
-14 macros of 117.3 mW in all (run 025).
+14 macros of 117.3 mW in all (run 027).
 
 Scan
 ----
@@ -448,9 +448,9 @@ load. ``scan_clk`` at 100 MHz then reaches every scan flop through the
 clock muxes. The interface specification gives the exact list of held
 pins. Only shift is a timed mode. The block has 16 chains, each within one
 clock domain, and ``make scan-shift`` shifted a pattern through every
-chain of run 025.
+chain of run 027.
 
-.. list-table:: Scan chains, run 025
+.. list-table:: Scan chains, run 027
    :header-rows: 1
 
    * - Chains
@@ -477,7 +477,7 @@ synchronizers are on no chain.
 Open items
 ----------
 
-Release 1.0 (run 025) is signed off (SIGNOFF PASS), but the chip should
+Release 1.0 (run 027) is signed off (SIGNOFF PASS), but the chip should
 plan for the items below, which lie outside the sign-off's checks.
 The block's own list of open items gives each with its figure. Where a row
 names run 012, its figure was not measured again.
@@ -488,13 +488,13 @@ names run 012, its figure was not measured again.
    * - Item
      - What integration sees
    * - Clock insertion in scan shift
-     - ``scan_clk`` reaches the latest flop after 396.1 ps at SS, against
-       350 ps (run 025); the functional clocks, their skew and all 24 macro
+     - ``scan_clk`` reaches the latest flop after 399.8 ps at SS, against
+       350 ps (run 027); the functional clocks, their skew and all 24 macro
        offsets are within their targets at SS and FF. The tester's clock
        edge must allow for it; shift runs at 100 MHz.
    * - Static IR drop
      - 2.53% on VDD and 1.84% on VSS inside the block at the feed points
-       above (run 025, an estimate on the macros' typical views). The
+       above (run 027, an estimate on the macros' typical views). The
        chip's own drop adds to it.
    * - Liberty views and on-chip variation
      - The views leave out the 5% on-chip variation and the 10% macro

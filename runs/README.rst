@@ -212,7 +212,7 @@ only, so every figure that crosses a macro is an estimate as well.
      - 
      - 
    * - :doc:`025-release-run`
-     - ``make signoff`` from a clean clone (commit 9e6fc10, then b7486c3 with the views that it built): routed, ECO with every net routed again, two threshold swaps, views, SIGNOFF PASS (28 checks); the project's scripts pass but for scan_clk insertion at SS
+     - ``make signoff`` from a clean clone (commit 9e6fc10, then b7486c3 with the views that it built): routed, ECO with every net routed again, two threshold swaps, views, SIGNOFF PASS (28 checks); the project's scripts pass but for scan_clk insertion at SS and one self-test expectation
      - +10.3 (sign-off, routed); -9.10 at global route
      - 0
      - +3.6 (FF, shift); +8.0 (FF, func)

@@ -7,22 +7,23 @@ in flight, and reports when a write group is flushed or persisted. The block
 is one flat level, `wct`, hardened on ASAP7 at 850 MHz with 14 SRAM macros,
 and is placed six times on the server chip.
 
-![wct routed, M2 to M7, run 025 (release 1.0)](runs/025-final.png)
+![wct routed, M2 to M7, run 027 (release 1.0)](runs/027-final.png)
 
-**Release 1.0 is signed off.** It is commit b7486c3, and its database is
-the final one of run 025: `make signoff` in a clean clone, which gave
-SIGNOFF PASS (28 checks passed, none failed). The figures below come from
-that run. The run began with an empty build folder on commit 9e6fc10; the
-views that it built were then committed as b7486c3, which changes nothing
-else, and `make signoff` went on in the same clone and build folder, where
-every flow stage was kept by the hash of its inputs (runs/025).
+**Release 1.0 is signed off.** It is commit 2ab3c35, and its database is
+the final one of run 027, which gave SIGNOFF PASS (28 checks passed, none
+failed); the figures below come from it. Run 027 is `make signoff` in a
+clean clone of commit 1bb6bc8, whose ECO stage keeps every wire that it
+does not touch. Its build folder held run 025's stages up to detailed
+routing, whose inputs that commit does not change, so they were kept by
+their hashes; run 025 had built them from an empty folder on commit
+9e6fc10. The views that run 027 built were committed as 2ab3c35, which
+changes nothing else, and `make signoff` went on in the same clone
+(runs/027). Run 025, with the earlier ECO stage that routed every net
+again, was signed off as well (runs/025).
 
-The project's scripts on that database: `make measure` meets every clock
-target but one, scan_clk's insertion in scan shift (396.1 ps against 350
-at SS); `make scan-shift`, `make reset-x` and `make views-check` (both
-Liberty views within 0.8 ps of the block) pass; `make measure-selftest`
-missed one expectation, which named a port that the new port buffers no
-longer move, and was widened after the run (runs/025).
+The project's scripts on release 1.0's database: `make measure` meets
+every clock target but one, scan_clk's insertion in scan shift (399.8 ps
+against 350 at SS); SCRIPTS_027.
 
 Open, in `signoff/pending` and outside the sign-off's checks: scan_clk
 insertion at SS; lookups below 1,500 a kcycle on 17 of 40 workload seeds
@@ -30,9 +31,9 @@ insertion at SS; lookups below 1,500 a kcycle on 17 of 40 workload seeds
 the bench cannot see. `signoff run --release` was not run, since the
 pending list is not empty.
 
-Since release 1.0 the ECO stage keeps every wire that it does not touch
-(commit 1bb6bc8, after the probe of run 026). Run 027 is its first run, on
-run 025's routed database; runs/027 gives where it stood at the landing.
+Since release 1.0 the clock-tree stage drives the core root's scan side
+from a BUFx16f at the scan_clk pin (commit 8c2587a): 343.1 ps at the
+clock-tree stage of probe run 028 against 391.8, not yet routed.
 
 ## Targets
 
@@ -41,26 +42,26 @@ run 025's routed database; runs/027 gives where it stood at the landing.
 | Writes granted, sustained, 8 banks | at least 1,000 a kcycle | 1,000 on the sign-off seed; 1,000.0 on all 40 seeds (`make bench-seeds`) | bench `test=workload` |
 | Lookups taken, sustained, 8 banks | at least 1,500 a kcycle | 1,500 on the sign-off seed; below 1,500 on 17 of 40 seeds, minimum 1,494.0 (missed) | bench `test=workload` |
 | Lookup latency without conflicts | at most 6 cycles | at most 6 in the directed cases, replay queue busy included | bench `test=hazard` |
-| Writes in flight | 1,024 | 1,024, CAM high-water 73 of 96 | sign-off bench, run 025 |
-| Logic cells, synthesized | at most 150,000 (1.5 x 100,000) | 111,520 cells, 102,429 of them logic (the sign-off's count) | runs/025 |
-| Utilization, cells over the core outside the macros | 56% at the start | 61.6% at the floorplan on the frozen outline (over), 66.15% in the final database | runs/019 and runs/025 |
-| Setup at SS, routed and extracted | 0 ps or better | +10.3 ps (met); +266.2 ps at TT, +353.7 ps at FF | runs/025 |
-| Hold, both modes, SS and FF, routed and extracted | 0 ps or better | met; worst +3.6 ps at FF in shift, +8.0 ps at FF in func | runs/025 |
-| Detailed routing | no violation | 0 after seven iterations of the ECO's routing of every net (106.2 minutes on 13 threads) | runs/025 |
-| DRC and LVS | clean | clean (DRC on the sign-off's windows) | runs/025 |
-| Slew at SS | at most 320 ps | met at every corner; worst 276.6 ps at SS | runs/025 |
-| SLVT cells | at most 25% | 12.17% | runs/025 |
-| Global-route overflow | 0 | 0; M2 at 64% and M3 at 57% of their derated tracks | runs/025 |
-| Skew among unscheduled sinks, core_clk | at most 80 ps | 71.6 ps at SS, 53.9 at FF (met) | runs/025 |
-| Insertion delay, core_clk | at most 350 ps | 342.5 ps at SS, 230.7 at FF (met) | runs/025 |
-| Insertion delay, scan_clk in shift | at most 350 ps | 396.1 ps at SS (missed), 258.5 at FF; skew 71.6 ps | runs/025 |
-| Insertion delay and skew, dfi_clk and ring_clk | 350 and 80 ps | 189.4 and 20.1 ps, 137.2 and 12.2 ps at SS (met) | runs/025 |
-| Planned macro clock offset, 20 ps early | within 15 ps at SS and FF | 24 of 24 pins at SS (12.5 to 28.2 ps) and at FF (7.8 to 17.8 ps) | runs/025 |
-| Hold buffers | under 10% of cell area | 4,238 buffers, 1.70% of standard-cell area | runs/025 |
-| Static IR drop | at most 3% a rail | 2.53% on VDD, 1.84% on VSS (drop map runs/025-drop-map.png) | runs/025 |
-| Scan shift through every chain | every chain | 16 chains, 19,940 flops | runs/025 |
-| Liberty views against the block | within 5 ps at every port group | 0.77 ps at SS, 0.80 ps at FF | runs/025 |
-| Die area, frozen outline | 34,740 um2 | 34,740 um2 | runs/025 |
+| Writes in flight | 1,024 | 1,024, CAM high-water 73 of 96 | sign-off bench, run 027 |
+| Logic cells, synthesized | at most 150,000 (1.5 x 100,000) | 111,520 cells, 102,429 of them logic (the sign-off's count) | runs/027 |
+| Utilization, cells over the core outside the macros | 56% at the start | 61.6% at the floorplan on the frozen outline (over), 66.15% in the final database | runs/019 and runs/027 |
+| Setup at SS, routed and extracted | 0 ps or better | +14.0 ps (met); +267.7 ps at TT, +355.0 ps at FF | runs/027 |
+| Hold, both modes, SS and FF, routed and extracted | 0 ps or better | met; worst +5.5 ps at FF in shift, +7.5 ps at FF in func | runs/027 |
+| Detailed routing | no violation | 0 after six iterations of the ECO's router on the touched nets (18.3 minutes on 13 threads) | runs/027 |
+| DRC and LVS | clean | clean (DRC on the sign-off's windows) | runs/027 |
+| Slew at SS | at most 320 ps | met at every corner; worst 286.6 ps at SS | runs/027 |
+| SLVT cells | at most 25% | 12.17% | runs/027 |
+| Global-route overflow | 0 | 0; M2 at 64% and M3 at 57% of their derated tracks | runs/025 (run 027 kept its global route) |
+| Skew among unscheduled sinks, core_clk | at most 80 ps | 72.1 ps at SS, 54.2 at FF (met) | runs/027 |
+| Insertion delay, core_clk | at most 350 ps | 343.7 ps at SS, 231.6 at FF (met) | runs/027 |
+| Insertion delay, scan_clk in shift | at most 350 ps | 399.8 ps at SS (missed), 261.1 at FF; skew 72.1 ps | runs/027 |
+| Insertion delay and skew, dfi_clk and ring_clk | 350 and 80 ps | 189.5 and 20.2 ps, 137.8 and 12.8 ps at SS (met) | runs/027 |
+| Planned macro clock offset, 20 ps early | within 15 ps at SS and FF | 24 of 24 pins at SS (11.0 to 27.9 ps) and at FF (6.5 to 17.3 ps) | runs/027 |
+| Hold buffers | under 10% of cell area | 4,238 buffers, 1.70% of standard-cell area | runs/027 |
+| Static IR drop | at most 3% a rail | 2.53% on VDD, 1.84% on VSS (drop map runs/027-drop-map.png) | runs/027 |
+| Scan shift through every chain | every chain | SCANROW | runs/027 |
+| Liberty views against the block | within 5 ps at every port group | VIEWSROW | runs/027 |
+| Die area, frozen outline | 34,740 um2 | 34,740 um2 | runs/027 |
 
 Timing figures are from the sign-off's own extraction of the routed
 design. Every path through a macro, the power and the IR drop rest on the
@@ -69,16 +70,16 @@ estimates.
 
 ## Releases
 
-Release 1.0 is commit b7486c3. Its database is the final one of run 025
-(`make signoff` on a clean clone, SIGNOFF PASS, runs/025 and the run 025
+Release 1.0 is commit 2ab3c35. Its database is the final one of run 027
+(`make signoff` on a clean clone, SIGNOFF PASS, runs/027 and the run 027
 rows of runs/signoff.csv), and its hand-off views are the committed
 `views/wct.lef`, `views/wct_SS.lib` and `views/wct_FF.lib`, which the
 sign-off's `rebuilt` check found equal to the ones that the run built.
 doc/integration.rst gives the chip what it needs for the six copies, and
 doc/skew_plan.rst the clock plan as built. The open items above stay open
-in release 1.0. Later commits on main change the flow's ECO stage and the
-project's scripts, not the design; they are not signed off until a run
-of theirs is.
+in release 1.0. Later commits on main change the clock-tree stage, the
+project's scripts and the documents, not the RTL; the flow's changes are
+not signed off until a run of theirs is.
 
 ## RTL freeze
 
@@ -148,11 +149,12 @@ only the nets that it touched; every other wire stays (since commit
 a non-default rule (run 026), so those nets leave their rule while it
 runs and get it back after. A start that stops on a pin without an access
 point lists that net, and make starts the stage again, three times at
-most. Release 1.0 (run 025) was built with the stage before that change,
-which routed every net again from its guides (about two hours and 46 GB
-by the router's own count), so `make signoff` wants the machine to
-itself. The threshold-swap stage after it mends setup that the new wires
-cost by swapping cells to faster flavours, which keeps every wire.
+most. In run 027 (release 1.0) it took two starts, 51 minutes in all,
+against about two hours for the earlier stage that routed every net
+again (run 025). The router still holds about 46 GB by its own count, so
+`make signoff` wants the machine to itself. The threshold-swap stage
+after it mends setup that the new wires cost by swapping cells to faster
+flavours, which keeps every wire.
 
 ## Other targets
 
