@@ -505,61 +505,6 @@ clock_cells_in_slvt
 detailed_placement
 estimate_parasitics -placement
 
-# The core root's scan side straight from the pin's buffer
-# The repair above strings the scan_clk port wire through two BUFx6f
-# repeaters on its way to the three roots. Run 025 took 83.1 ps at SS from
-# the pin to the core tree's select gate through the pin's buffer and both
-# repeaters, and scan_clk's insertion was 396.1 ps against 350, where
-# core_clk reaches its own mux through one BUFx16f at its pin. The pin's
-# buffer becomes a BUFx16f and drives the core root's select gate itself,
-# over the whole wire; the repeaters keep the dfi and ring roots.
-set port_loads [[[$block findBTerm scan_clk] getNet] getITerms]
-set scan_port_buffer [[lindex $port_loads 0] getInst]
-if {[llength $port_loads] != 1 || ![string match BUF* [[$scan_port_buffer getMaster] getName]]} {
-    error "the scan_clk pin drives no single buffer"
-}
-set core_mux [[net_driver [$block findNet clk]] getInst]
-set core_scan_select NULL
-foreach input [$core_mux getITerms] {
-    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
-        continue
-    }
-    set gate [[net_driver [$input getNet]] getInst]
-    foreach gate_input [$gate getITerms] {
-        if {![$gate_input isInputSignal] || [$gate_input getNet] eq "NULL"} {
-            continue
-        }
-        set pin [get_pins [$gate getName]/[[$gate_input getMTerm] getName]]
-        if {[lsearch [lmap clock [get_property $pin clocks] {get_name $clock}] scan_clk] >= 0} {
-            if {$core_scan_select ne "NULL"} {
-                error "two scan_clk inputs on the select gates of the core root"
-            }
-            set core_scan_select $gate_input
-        }
-    }
-}
-if {$core_scan_select eq "NULL"} {
-    error "no scan_clk input on the select gates of the core root"
-}
-$scan_port_buffer swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-set old_net [$core_scan_select getNet]
-$core_scan_select disconnect
-$core_scan_select connect [[$scan_port_buffer findITerm Y] getNet]
-# A repeater left without a load goes
-while {[llength [$old_net getITerms]] == 1} {
-    set repeater [[net_driver $old_net] getInst]
-    if {![string match BUF* [[$repeater getMaster] getName]]} {
-        break
-    }
-    set input_net [[$repeater findITerm A] getNet]
-    odb::dbInst_destroy $repeater
-    odb::dbNet_destroy $old_net
-    set old_net $input_net
-}
-utl::info FLW 37 "The scan_clk pin's BUFx16f drives the core root's select gate [[$core_scan_select getInst] getName] directly."
-detailed_placement
-estimate_parasitics -placement
-
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 
 # Rebuilds the chain ahead of one mux input with the given number of buffers

@@ -61,5 +61,6 @@ scan_clk at 347 to 351 ps routed, about where core_clk stands (342.5 and
 343.7 ps routed in runs 025 and 027), since scan_clk now reaches the core
 tree as fast as core_clk does. Whether it meets 350 ps is for the next
 routed run to show; more margin would have to come from the core tree
-itself. The change is in
-``flow/cts.tcl`` since this probe, and no routed run has used it yet.
+itself. The change went into ``flow/cts.tcl`` with commit 8c2587a. Run 029 took it through global
+route, where setup read -41.91 ps against run 025's -9.10, and it was
+taken back on main (runs/029).

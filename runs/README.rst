@@ -243,3 +243,11 @@ only, so every figure that crosses a macro is an estimate as well.
      - 
      - 
      - 
+   * - :doc:`029-scan-clock-global-route`
+     - ``make global-route`` of commit 8c2587a (scan_clk rule of run 028): setup 32.8 ps worse than run 025 at global route, rule taken back, no detailed routing
+     - -41.91 (global route)
+     - -0.596
+     - +9.82
+     - 0
+     - 
+     - 23,935

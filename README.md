@@ -31,9 +31,11 @@ insertion at SS; lookups below 1,500 a kcycle on 17 of 40 workload seeds
 the bench cannot see. `signoff run --release` was not run, since the
 pending list is not empty.
 
-Since release 1.0 the clock-tree stage drives the core root's scan side
-from a BUFx16f at the scan_clk pin (commit 8c2587a): 343.1 ps at the
-clock-tree stage of probe run 028 against 391.8, not yet routed.
+After release 1.0 a BUFx16f at the scan_clk pin driving the core root's
+scan side gave scan_clk 343.1 ps at the clock-tree stage (probe run 028,
+391.8 before), but global route then read setup -41.91 ps against run
+025's -9.10 (run 029, not traced), so that change is taken back and main's
+flow is release 1.0's.
 
 ## Targets
 
@@ -77,9 +79,9 @@ rows of runs/signoff.csv), and its hand-off views are the committed
 sign-off's `rebuilt` check found equal to the ones that the run built.
 doc/integration.rst gives the chip what it needs for the six copies, and
 doc/skew_plan.rst the clock plan as built. The open items above stay open
-in release 1.0. Later commits on main change the clock-tree stage, the
-project's scripts and the documents, not the RTL; the flow's changes are
-not signed off until a run of theirs is.
+in release 1.0. Later commits on main change the project's scripts, the
+probes and the documents; the flow's stages and the RTL are those of
+release 1.0.
 
 ## RTL freeze
 
