@@ -375,7 +375,7 @@ and arrivals. Setup and hold at every input port group, and the
 clock-to-output at every output port group, must agree within 5 ps. It
 also prints each clock's insertion delay as the view gives it.
 
-.. list-table:: Liberty views against the block, run 025 (``make views-check``)
+.. list-table:: Liberty views against the block, run 027 (``make views-check``)
    :header-rows: 1
 
    * - Corner
@@ -384,15 +384,15 @@ also prints each clock's insertion delay as the view gives it.
      - ``dfi_clk`` (ps)
      - ``ring_clk`` (ps)
    * - SS
-     - 0.77 ps
-     - 238.1 to 316.3
-     - 138.0 to 165.4
-     - 104.7 to 122.2
+     - 0.75 ps
+     - 238.7 to 317.4
+     - 138.0 to 165.6
+     - 104.8 to 122.8
    * - FF
-     - 0.80 ps
-     - 158.1 to 215.1
-     - 88.6 to 112.9
-     - 66.7 to 77.1
+     - 0.78 ps
+     - 158.7 to 216.0
+     - 88.5 to 113.1
+     - 66.7 to 77.5
 
 Both views of release 1.0 pass the 5 ps check at every port group. In
 runs 012 to 023 the views were 5 to 8 ps early at two or three outputs,

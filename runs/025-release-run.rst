@@ -1,13 +1,15 @@
-025 Release run of commit 9e6fc10: release 1.0
-==============================================
+025 Release run of commit 9e6fc10
+================================
 
 Run 025 is ``make signoff`` on a clean clone with an empty build folder,
 on 13 threads (``WCT_THREADS=13 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record``).
 It is the first routed run with the clock-tree rules of run 024 and the
 first with every port buffer placed at its pin. Its final database, with
-the views committed as commit b7486c3, is release 1.0: SIGNOFF PASS, with
+the views committed as commit b7486c3, signed off (SIGNOFF PASS), with
 scan_clk's insertion at SS the one target of the project's scripts that
-it misses.
+it misses. Release 1.0 is not this database but run 027's, which took
+this run's routed database through the ECO stage that keeps the
+untouched wires (runs/027).
 
 The run began on commit 8c9caaa at 07:25. During its global placement the
 cause of views-check's miss at FF was measured on run 023's database (see

@@ -1,5 +1,5 @@
-027 ECO that keeps the untouched wires, on run 025's routed database
-===================================================================
+027 ECO that keeps the untouched wires, on run 025's routed database: release 1.0
+===============================================================================
 
 Run 027 is ``make signoff WCT_THREADS=13 SIGNOFF_JOBS=10
 SIGNOFF_ARGS=--record`` in a clean clone of commit 1bb6bc8, whose ECO
@@ -128,3 +128,38 @@ that the run built.
 
 The drop map is runs/027-drop-map.png and the layout picture
 runs/027-final.png.
+
+Project scripts
+---------------
+
+.. list-table:: The project's scripts on run 027's final database (release 1.0)
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``make measure``, clocks
+     - core_clk at SS: insertion 343.7 ps, skew 72.1 ps (met); at FF 231.6
+       and 54.2. dfi_clk (189.5 and 20.2 ps at SS) and ring_clk (137.8 and
+       12.8) met. All 24 planned offsets within 15 ps of 20 ps early at SS
+       (11.0 to 27.9 ps) and at FF (6.5 to 17.3 ps). scan_clk at SS: skew
+       72.1 ps, insertion 399.8 ps against 350 (missed; run 025: 396.1);
+       at FF 261.1 ps
+   * - ``make measure``, cells
+     - 4,238 hold buffers, 309.0 um2, 1.70% of the standard-cell area;
+       SLVT 12.17% of the cells; utilization outside the macros 66.15%
+   * - ``make scan-shift``
+     - 16 chains, 19,940 flops, every chain shifted
+   * - ``make measure-selftest``
+     - 19 of 19 expectations held, ``views/bad_inputs`` in its widened
+       form among them
+   * - ``make reset-x``
+     - 421 core cycles checked, 0 unknown
+   * - ``make views-check``
+     - every input and output group within 5 ps: worst difference 0.75 ps
+       at SS and 0.78 ps at FF
+
+So ``make signoff`` ended with one failed part, ``measure-clocks``, on
+scan_clk's insertion at SS, which stays open in ``signoff/pending``. This
+database is release 1.0 (commit 2ab3c35); runs/signoff.csv holds its
+sign-off's figures. Since the pending list is not empty, ``signoff run
+signoff/wct.toml --release`` was not run.

@@ -228,13 +228,13 @@ only, so every figure that crosses a macro is an estimate as well.
      - 1,524 by 90% of the first iteration, then a stop (DRT-1231)
      - 
    * - :doc:`027-eco-kept-wires`
-     - ECO that keeps the untouched wires on run 025's routed database (commit 1bb6bc8, views committed as 2ab3c35): two starts, 0 violations in 18.3 minutes of routing, no threshold swap; sign-off under way (record)
-     - +14.02 (flow's extraction)
-     - 
-     - +7.50 (flow's extraction)
+     - ``make signoff`` of commit 1bb6bc8 (ECO that keeps the untouched wires) on run 025's routed database, views committed as 2ab3c35: two ECO starts, 0 violations in 18.3 minutes of routing, no threshold swap, SIGNOFF PASS (28 checks); the project's scripts pass but for scan_clk insertion at SS. Release 1.0
+     - +14.0 (sign-off, routed); +14.02 on the flow's extraction
+     - 0
+     - +5.5 (FF, shift); +7.5 (FF, func)
      - 0
      - 0 after six iterations of the ECO's router
-     - 
+     - 18,197
    * - :doc:`028-scan-clock-probe`
      - clock trees again on run 025's placement with the scan_clk pin's BUFx16f driving the core root's scan side; no routing
      - -1.98 (clock trees, placement wires)

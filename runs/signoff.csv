@@ -16,11 +16,11 @@ wct,core_area_um2,33125.8
 wct,die_area_um2,34740.1
 wct,excepted_endpoints,358
 wct,exceptions,22
-wct,hold_slack_ns,0.003626
+wct,hold_slack_ns,0.005467
 wct,max_delays_ns,1.176
 wct,period_ns,1.176
-wct,power_mw,117.341
-wct,setup_slack_ns,0.010265
+wct,power_mw,117.343
+wct,setup_slack_ns,0.014025
 wct,synth_cells,111520
 wct,timed_endpoints,84134
-wct,wire_length_um,858928
+wct,wire_length_um,858798

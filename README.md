@@ -23,7 +23,9 @@ again, was signed off as well (runs/025).
 
 The project's scripts on release 1.0's database: `make measure` meets
 every clock target but one, scan_clk's insertion in scan shift (399.8 ps
-against 350 at SS); SCRIPTS_027.
+against 350 at SS); `make scan-shift`, `make reset-x`, `make
+views-check` (both Liberty views within 0.8 ps of the block) and `make
+measure-selftest` (19 of 19 expectations) pass (runs/027).
 
 Open, in `signoff/pending` and outside the sign-off's checks: scan_clk
 insertion at SS; lookups below 1,500 a kcycle on 17 of 40 workload seeds
@@ -61,8 +63,8 @@ flow is release 1.0's.
 | Planned macro clock offset, 20 ps early | within 15 ps at SS and FF | 24 of 24 pins at SS (11.0 to 27.9 ps) and at FF (6.5 to 17.3 ps) | runs/027 |
 | Hold buffers | under 10% of cell area | 4,238 buffers, 1.70% of standard-cell area | runs/027 |
 | Static IR drop | at most 3% a rail | 2.53% on VDD, 1.84% on VSS (drop map runs/027-drop-map.png) | runs/027 |
-| Scan shift through every chain | every chain | SCANROW | runs/027 |
-| Liberty views against the block | within 5 ps at every port group | VIEWSROW | runs/027 |
+| Scan shift through every chain | every chain | 16 chains, 19,940 flops | runs/027 |
+| Liberty views against the block | within 5 ps at every port group | 0.75 ps at SS, 0.78 ps at FF | runs/027 |
 | Die area, frozen outline | 34,740 um2 | 34,740 um2 | runs/027 |
 
 Timing figures are from the sign-off's own extraction of the routed
