@@ -70,6 +70,10 @@ foreach clock_net {clk dfi_clock ring_clock} {
     utl::info FLW 31 "Clock mux [$mux getName] of $clock_net is now [$mux_master getName]."
 }
 
+# scan_clk's select gate for the core root at its pin, and the scan delay
+# chains of the dfi and ring roots rebalanced (flow/eco_scan_clock.tcl)
+source $root/flow/eco_scan_clock.tcl
+
 # Slack moved by up to 7 ps on another routed block once the changed nets
 # were routed, so setup and hold are repaired to 10 ps. Slew is repaired to
 # 20% under the limit: the nets of the placement repair with 30 to 140

@@ -121,7 +121,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.hash
 route: $(FLOW_DIR)/5_route.odb
 
 # ECO on the routed database
-FLOW_ECO_INPUTS := $(FLOW_DIR)/5_route.odb $(FLOW_SDC) $(FLOW_SETUP) flow/eco.tcl flow/scan.tcl
+FLOW_ECO_INPUTS := $(FLOW_DIR)/5_route.odb $(FLOW_SDC) $(FLOW_SETUP) flow/eco.tcl flow/eco_scan_clock.tcl flow/scan.tcl
 $(FLOW_DIR)/5_2_eco.hash: $(FLOW_ECO_INPUTS) FORCE
 	$(call flow_hash,$(FLOW_ECO_INPUTS))
 # The stage keeps every wire that it does not touch. A start whose router
