@@ -251,3 +251,11 @@ only, so every figure that crosses a macro is an estimate as well.
      - 0
      - 
      - 23,935
+   * - :doc:`030-scan-select-eco`
+     - ``make signoff`` of commit 47d03e9 (ECO moves scan_clk's select gate for the core root next to its pin and sizes the dfi and ring scan delay chains again) on run 027's routed database, views committed as e53620a: one ECO start, 0 violations in 15.8 minutes of routing, no threshold swap, SIGNOFF PASS (28 checks); scan_clk insertion 337.1 ps at SS (399.8 in run 027). Release 1.1
+     - +14.2 (sign-off, routed); +14.20 on the flow's extraction
+     - 0
+     - +7.4 (FF, both modes)
+     - 0
+     - 0 after four iterations of the ECO's router
+     - 18,197

@@ -11,16 +11,16 @@ wct,bench_lookups_per_kcycle,1500
 wct,bench_window_end_ns,6381.8
 wct,bench_window_start_ns,1677.8
 wct,bench_writes_per_kcycle,1000
-wct,cell_area_um2,18196.7
+wct,cell_area_um2,18197.1
 wct,core_area_um2,33125.8
 wct,die_area_um2,34740.1
 wct,excepted_endpoints,358
 wct,exceptions,22
-wct,hold_slack_ns,0.005467
+wct,hold_slack_ns,0.007379
 wct,max_delays_ns,1.176
 wct,period_ns,1.176
-wct,power_mw,117.343
-wct,setup_slack_ns,0.014025
+wct,power_mw,117.344
+wct,setup_slack_ns,0.014195
 wct,synth_cells,111520
 wct,timed_endpoints,84134
-wct,wire_length_um,858798
+wct,wire_length_um,858912
