@@ -9,9 +9,9 @@ registers are defined in the interface specification. These notes give
 what the chip needs to place, connect, time, start and test the six
 copies.
 
-The hand-off views are those of release 1.0, the final database of run 027
-(commit 2ab3c35), which is signed off. Every figure below names its run;
-the clock, power, view and scan figures come from run 027, and a figure
+The hand-off views are those of release 1.1, the final database of run 030
+(commit e53620a), which is signed off. Every figure below names its run;
+the clock, power, view and scan figures come from run 030, and a figure
 that names run 012 (the first routed database) was not measured again.
 Every figure that runs through a macro rests on the macros' typical-only
 timing views, so such figures are estimates.
@@ -35,11 +35,11 @@ the block, from a clock mux beside its pin that selects ``scan_clk`` when
 
 The chip's clock trees must be balanced to the insertion delay inside the
 block. The table gives it as ``make measure-clocks`` measured it on the
-final database of run 027 (release 1.0) with the sign-off's parasitics, with 5% on-chip
+final database of run 030 (release 1.1) with the sign-off's parasitics, with 5% on-chip
 variation: the mean arrival at the registers, which the port budgets count
 from, and the latest arrival at any register or macro clock pin.
 
-.. list-table:: Insertion delay inside the block, run 027
+.. list-table:: Insertion delay inside the block, run 030
    :header-rows: 1
 
    * - Clock
@@ -50,10 +50,10 @@ from, and the latest arrival at any register or macro clock pin.
      - Latest at FF (ps)
    * - ``core_clk``
      - 18,791
-     - 303.3
-     - 343.7
-     - 198.3
-     - 231.6
+     - 303.2
+     - 343.5
+     - 198.2
+     - 231.4
    * - ``dfi_clk``
      - 950
      - 174.1
@@ -68,9 +68,9 @@ from, and the latest arrival at any register or macro clock pin.
      - 85.0
 
 Every functional clock is within the specification's 350 ps at SS. In
-scan shift ``scan_clk`` reaches the latest flop after 399.8 ps at SS
-(over the 350 ps, see Open items) and 261.1 ps at FF, with 72.1 ps of
-skew at SS, measured on the same database. The skew
+scan shift ``scan_clk`` reaches the latest flop after 337.1 ps at SS
+and 220.9 ps at FF, with 71.8 ps of skew at SS, measured on the same
+database (release 1.0: 399.8 ps at SS, over the limit). The skew
 plan's achieved figures are in :doc:`skew_plan`. The Liberty views give the
 same trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
 clock pin, without on-chip variation (see Hand-off views).
@@ -82,7 +82,7 @@ Every port is registered right at the edge. The budgets below are the time
 outside the block, and they count from the mean clock arrival at the
 block's registers, as the table above gives it. For example, a scheduler
 input must arrive at the pin by 470 ps after the ``core_clk`` edge at the
-mean register (303.3 ps after the edge at the pin at SS, run 027), so the
+mean register (303.2 ps after the edge at the pin at SS, run 030), so the
 scheduler's own clock-to-output and wire get 470 ps of the 1,176 ps period.
 
 .. list-table:: Port budgets in functional mode (constraints, ``func.sdc``)
@@ -375,7 +375,7 @@ and arrivals. Setup and hold at every input port group, and the
 clock-to-output at every output port group, must agree within 5 ps. It
 also prints each clock's insertion delay as the view gives it.
 
-.. list-table:: Liberty views against the block, run 027 (``make views-check``)
+.. list-table:: Liberty views against the block, run 030 (``make views-check``)
    :header-rows: 1
 
    * - Corner
@@ -385,16 +385,16 @@ also prints each clock's insertion delay as the view gives it.
      - ``ring_clk`` (ps)
    * - SS
      - 0.75 ps
-     - 238.7 to 317.4
+     - 239.0 to 317.2
      - 138.0 to 165.6
-     - 104.8 to 122.8
+     - 104.7 to 122.8
    * - FF
      - 0.78 ps
-     - 158.7 to 216.0
+     - 158.9 to 215.8
      - 88.5 to 113.1
      - 66.7 to 77.5
 
-Both views of release 1.0 pass the 5 ps check at every port group. In
+Both views of release 1.1 pass the 5 ps check at every port group. In
 runs 012 to 023 the views were 5 to 8 ps early at two or three outputs,
 whose output buffers stood up to 171 um from their pins: the model takes
 the wire behind such a buffer as pin load and leaves out its resistance.
@@ -429,14 +429,14 @@ cells. The drop in the package, the bumps and the chip's supply above
 the pads is not in it and has to fit in the chip's budget. Run 015
 measured 1.86% on VDD and 1.67% on VSS on run 012's placed database with
 run 012's workload power, and 1.60% and 1.86% with the rails' bumps
-swapped. On the routed database of run 027 (release 1.0) the sign-off
+swapped. On the routed database of run 030 (release 1.1) the sign-off
 measured 2.53% on VDD and 1.84% on VSS (the drop map is
-runs/027-drop-map.png), so the chip's budget above the pads must allow
+runs/030-drop-map.png), so the chip's budget above the pads must allow
 for that much of the block's own drop. These are estimates, since the
 macros have typical views only. The drop analysis
 counts each ``fakeregfile_128x64`` at its Liberty power plus 1.4 mW and
 each ``fakeram_256x64`` at its Liberty power plus 1.2 mW, 75.7 mW for the
-14 macros of 117.3 mW in all (run 027).
+14 macros of 117.3 mW in all (run 030).
 
 Scan
 ----
@@ -448,9 +448,9 @@ load. ``scan_clk`` at 100 MHz then reaches every scan flop through the
 clock muxes. The interface specification gives the exact list of held
 pins. Only shift is a timed mode. The block has 16 chains, each within one
 clock domain, and ``make scan-shift`` shifted a pattern through every
-chain of run 027.
+chain of run 030.
 
-.. list-table:: Scan chains, run 027
+.. list-table:: Scan chains, run 030
    :header-rows: 1
 
    * - Chains
@@ -477,7 +477,7 @@ synchronizers are on no chain.
 Open items
 ----------
 
-Release 1.0 (run 027) is signed off (SIGNOFF PASS), but the chip should
+Release 1.1 (run 030) is signed off (SIGNOFF PASS), but the chip should
 plan for the items below, which lie outside the sign-off's checks.
 The block's own list of open items gives each with its figure. Where a row
 names run 012, its figure was not measured again.
@@ -487,14 +487,9 @@ names run 012, its figure was not measured again.
 
    * - Item
      - What integration sees
-   * - Clock insertion in scan shift
-     - ``scan_clk`` reaches the latest flop after 399.8 ps at SS, against
-       350 ps (run 027); the functional clocks, their skew and all 24 macro
-       offsets are within their targets at SS and FF. The tester's clock
-       edge must allow for it; shift runs at 100 MHz.
    * - Static IR drop
      - 2.53% on VDD and 1.84% on VSS inside the block at the feed points
-       above (run 027, an estimate on the macros' typical views). The
+       above (run 030, an estimate on the macros' typical views). The
        chip's own drop adds to it.
    * - Liberty views and on-chip variation
      - The views leave out the 5% on-chip variation and the 10% macro

@@ -586,8 +586,12 @@ Each segment is met as follows:
   there. The ``core_clk`` port wire is driven by a ``BUFx16f`` beside
   the pin, the other functional port wires get repeaters, and ``scan_clk``, whose
   pin is on the south edge, reaches the ``core_clk`` root over 78 um
-  instead of 285 um through the west pin. Every buffer, select gate and
-  mux on a clock path is in SLVT.
+  instead of 285 um through the west pin. The core root's scan select
+  gate (the AND of ``scan_clk`` and ``test_mode``) stands beside the
+  ``scan_clk`` pin as an ``AND2x4`` and drives that wire itself, so that
+  ``scan_clk`` passes no repeater on its way to the core root; the pin's
+  buffer and its repeaters feed the ``dfi`` and ring roots. Every buffer,
+  select gate and mux on a clock path is in SLVT.
 * The nets from each clock pin to the second level of its tree carry a
   non-default rule of double width and spacing on M6 and M7 and double
   spacing below. Clock-tree wire is estimated on M5.
@@ -609,11 +613,18 @@ root of the ungated registers. Run 024 read the three at the clock-tree
 stage on placement wires only. Run 025 is the first routed run with all of
 them: ``core_clk`` reaches its latest register after 342.5 ps at SS, with
 71.6 ps of skew (run 023: 392.4 and 104.3). In shift mode ``scan_clk``
-takes 396.1 ps at SS, over the limit: from its pin it passes an input
-buffer and two repeaters (83.1 ps together), which the flow's repair put
-on the one net that feeds all three muxes, and then the scan select and
-the mux (43.1 ps) before the core tree. :doc:`skew_plan` gives every
-achieved figure.
+took 396.1 ps at SS in run 025, over the limit: from its pin it passed an
+input buffer and two repeaters (83.1 ps together), which the flow's repair
+put on the one net that fed all three muxes, and then the scan select gate
+beside the mux and the mux (43.1 ps) before the core tree. The ECO on the
+routed database therefore moves the core root's select gate to the pin
+(``flow/eco_scan_clock.tcl``), where it is the only cell ahead of the
+trunk to the core mux. Run 030 is the first with it: ``scan_clk`` reaches
+its latest flop after 337.1 ps at SS (399.8 ps in run 027), with 71.8 ps
+of skew, and ``core_clk`` after 343.5 ps. A BUFx16f at the pin for the
+core root's scan side at the clock-tree stage had been tried before
+(runs 028 and 029) and taken back, since the global route that followed
+read setup 32.8 ps worse. :doc:`skew_plan` gives every achieved figure.
 
 The ``dfi_clk`` tree (about 950 registers) and the ``ring_clk`` tree
 (about 210) take about 220 and 160 ps at SS and need no budget of their
@@ -630,7 +641,11 @@ each of those paths. A chain of SLVT
 buffers between the scan select gate and the mux of each of the two short
 trees brings its mean register arrival under ``scan_clk`` to that of the
 core tree. The chain is sized at SS and scales with the corner like the
-trees.
+trees. The clock-tree stage sizes it for the scan side as that stage
+builds it, and the ECO sizes it again once the core root's select gate
+has moved to the pin: in run 030 the ``dfi`` chain is empty, with the
+``dfi`` tree's mean 5.2 ps after the core tree's by the stage's own
+estimate, and the ring chain has seven buffers.
 
 The flow times both modes in one session. Its constraints leave
 ``test_mode`` and ``scan_en`` free, so that hold repair sees the shift

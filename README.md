@@ -7,37 +7,37 @@ in flight, and reports when a write group is flushed or persisted. The block
 is one flat level, `wct`, hardened on ASAP7 at 850 MHz with 14 SRAM macros,
 and is placed six times on the server chip.
 
-![wct routed, M2 to M7, run 027 (release 1.0)](runs/027-final.png)
+![wct routed, M2 to M7, run 030 (release 1.1)](runs/030-final.png)
 
-**Release 1.0 is signed off.** It is commit 2ab3c35, and its database is
-the final one of run 027, which gave SIGNOFF PASS (28 checks passed, none
-failed); the figures below come from it. Run 027 is `make signoff` in a
-clean clone of commit 1bb6bc8, whose ECO stage keeps every wire that it
-does not touch. Its build folder held run 025's stages up to detailed
-routing, whose inputs that commit does not change, so they were kept by
-their hashes; run 025 had built them from an empty folder on commit
-9e6fc10. The views that run 027 built were committed as 2ab3c35, which
-changes nothing else, and `make signoff` went on in the same clone
-(runs/027). Run 025, with the earlier ECO stage that routed every net
-again, was signed off as well (runs/025).
+**Release 1.1 is signed off.** It is commit e53620a, and its database is
+the final one of run 030, which gave SIGNOFF PASS (28 checks passed, none
+failed); the figures below come from it. Run 030 is `make signoff` in a
+clean clone of commit 47d03e9, whose ECO stage moves scan_clk's select
+gate for the core root next to the scan_clk pin and sizes the scan delay
+chains of the dfi and ring roots again (`flow/eco_scan_clock.tcl`). Its
+build folder held run 027's stages up to detailed routing, whose inputs
+that commit does not change, so they were kept by their hashes; run 025
+had built them from an empty folder on commit 9e6fc10. The views that run
+030 built were committed as e53620a, which changes nothing else, and
+`make signoff` went on in the same clone (runs/030). Release 1.0 (run
+027, commit 2ab3c35) had every target but scan_clk's insertion in scan
+shift (399.8 ps at SS against 350). A first attempt at it, a BUFx16f at
+the pin at the clock-tree stage (runs 028 and 029), was taken back when
+the global route after it read setup 32.8 ps worse; the ECO change of
+release 1.1 moves only scan-side cells and their nets on the routed
+database.
 
-The project's scripts on release 1.0's database: `make measure` meets
-every clock target but one, scan_clk's insertion in scan shift (399.8 ps
-against 350 at SS); `make scan-shift`, `make reset-x`, `make
-views-check` (both Liberty views within 0.8 ps of the block) and `make
-measure-selftest` (19 of 19 expectations) pass (runs/027).
+The project's scripts on release 1.1's database: `make measure` meets
+every clock target, scan_clk's insertion included (337.1 ps at SS);
+`make scan-shift`, `make reset-x`, `make views-check` (both Liberty
+views within 0.8 ps of the block) and `make measure-selftest` (19 of 19
+expectations) pass (runs/030).
 
-Open, in `signoff/pending` and outside the sign-off's checks: scan_clk
-insertion at SS; lookups below 1,500 a kcycle on 17 of 40 workload seeds
-(three attempts on the bench, none landed); the bench rows that name what
-the bench cannot see. `signoff run --release` was not run, since the
-pending list is not empty.
-
-After release 1.0 a BUFx16f at the scan_clk pin driving the core root's
-scan side gave scan_clk 343.1 ps at the clock-tree stage (probe run 028,
-391.8 before), but global route then read setup -41.91 ps against run
-025's -9.10 (run 029, not traced), so that change is taken back and main's
-flow is release 1.0's.
+Open, in `signoff/pending` and outside the sign-off's checks: lookups
+below 1,500 a kcycle on 17 of 40 workload seeds (three attempts on the
+bench, none landed), and the bench rows that name what the bench cannot
+see. `signoff run --release` was not run, since the pending list is not
+empty.
 
 ## Targets
 
@@ -46,26 +46,26 @@ flow is release 1.0's.
 | Writes granted, sustained, 8 banks | at least 1,000 a kcycle | 1,000 on the sign-off seed; 1,000.0 on all 40 seeds (`make bench-seeds`) | bench `test=workload` |
 | Lookups taken, sustained, 8 banks | at least 1,500 a kcycle | 1,500 on the sign-off seed; below 1,500 on 17 of 40 seeds, minimum 1,494.0 (missed) | bench `test=workload` |
 | Lookup latency without conflicts | at most 6 cycles | at most 6 in the directed cases, replay queue busy included | bench `test=hazard` |
-| Writes in flight | 1,024 | 1,024, CAM high-water 73 of 96 | sign-off bench, run 027 |
-| Logic cells, synthesized | at most 150,000 (1.5 x 100,000) | 111,520 cells, 102,429 of them logic (the sign-off's count) | runs/027 |
-| Utilization, cells over the core outside the macros | 56% at the start | 61.6% at the floorplan on the frozen outline (over), 66.15% in the final database | runs/019 and runs/027 |
-| Setup at SS, routed and extracted | 0 ps or better | +14.0 ps (met); +267.7 ps at TT, +355.0 ps at FF | runs/027 |
-| Hold, both modes, SS and FF, routed and extracted | 0 ps or better | met; worst +5.5 ps at FF in shift, +7.5 ps at FF in func | runs/027 |
-| Detailed routing | no violation | 0 after six iterations of the ECO's router on the touched nets (18.3 minutes on 13 threads) | runs/027 |
-| DRC and LVS | clean | clean (DRC on the sign-off's windows) | runs/027 |
-| Slew at SS | at most 320 ps | met at every corner; worst 286.6 ps at SS | runs/027 |
-| SLVT cells | at most 25% | 12.17% | runs/027 |
-| Global-route overflow | 0 | 0; M2 at 64% and M3 at 57% of their derated tracks | runs/025 (run 027 kept its global route) |
-| Skew among unscheduled sinks, core_clk | at most 80 ps | 72.1 ps at SS, 54.2 at FF (met) | runs/027 |
-| Insertion delay, core_clk | at most 350 ps | 343.7 ps at SS, 231.6 at FF (met) | runs/027 |
-| Insertion delay, scan_clk in shift | at most 350 ps | 399.8 ps at SS (missed), 261.1 at FF; skew 72.1 ps | runs/027 |
-| Insertion delay and skew, dfi_clk and ring_clk | 350 and 80 ps | 189.5 and 20.2 ps, 137.8 and 12.8 ps at SS (met) | runs/027 |
-| Planned macro clock offset, 20 ps early | within 15 ps at SS and FF | 24 of 24 pins at SS (11.0 to 27.9 ps) and at FF (6.5 to 17.3 ps) | runs/027 |
-| Hold buffers | under 10% of cell area | 4,238 buffers, 1.70% of standard-cell area | runs/027 |
-| Static IR drop | at most 3% a rail | 2.53% on VDD, 1.84% on VSS (drop map runs/027-drop-map.png) | runs/027 |
-| Scan shift through every chain | every chain | 16 chains, 19,940 flops | runs/027 |
-| Liberty views against the block | within 5 ps at every port group | 0.75 ps at SS, 0.78 ps at FF | runs/027 |
-| Die area, frozen outline | 34,740 um2 | 34,740 um2 | runs/027 |
+| Writes in flight | 1,024 | 1,024, CAM high-water 73 of 96 | sign-off bench, run 030 |
+| Logic cells, synthesized | at most 150,000 (1.5 x 100,000) | 111,520 cells, 102,429 of them logic (the sign-off's count) | runs/030 |
+| Utilization, cells over the core outside the macros | 56% at the start | 61.6% at the floorplan on the frozen outline (over), 66.15% in the final database | runs/019 and runs/030 |
+| Setup at SS, routed and extracted | 0 ps or better | +14.2 ps (met); +267.5 ps at TT, +355.2 ps at FF | runs/030 |
+| Hold, both modes, SS and FF, routed and extracted | 0 ps or better | met; worst +7.4 ps at FF, in both modes on one path | runs/030 |
+| Detailed routing | no violation | 0 after four iterations of the ECO's router on the touched nets (15.8 minutes on 13 threads) | runs/030 |
+| DRC and LVS | clean | clean (DRC on the sign-off's windows) | runs/030 |
+| Slew at SS | at most 320 ps | met at every corner; worst 286.4 ps at SS | runs/030 |
+| SLVT cells | at most 25% | 12.17% | runs/030 |
+| Global-route overflow | 0 | 0; M2 at 64% and M3 at 57% of their derated tracks | runs/025 (runs 027 and 030 kept its global route) |
+| Skew among unscheduled sinks, core_clk | at most 80 ps | 71.8 ps at SS, 54.0 at FF (met) | runs/030 |
+| Insertion delay, core_clk | at most 350 ps | 343.5 ps at SS, 231.4 at FF (met) | runs/030 |
+| Insertion delay, scan_clk in shift | at most 350 ps | 337.1 ps at SS (met; 399.8 in run 027), 220.9 at FF; skew 71.8 ps | runs/030 |
+| Insertion delay and skew, dfi_clk and ring_clk | 350 and 80 ps | 189.5 and 20.2 ps, 137.8 and 12.8 ps at SS (met) | runs/030 |
+| Planned macro clock offset, 20 ps early | within 15 ps at SS and FF | 24 of 24 pins at SS (10.8 to 28.1 ps) and at FF (6.4 to 17.1 ps), both modes | runs/030 |
+| Hold buffers | under 10% of cell area | 4,249 buffers, 1.70% of standard-cell area | runs/030 |
+| Static IR drop | at most 3% a rail | 2.53% on VDD, 1.84% on VSS (drop map runs/030-drop-map.png) | runs/030 |
+| Scan shift through every chain | every chain | 16 chains, 19,940 flops | runs/030 |
+| Liberty views against the block | within 5 ps at every port group | 0.75 ps at SS, 0.78 ps at FF | runs/030 |
+| Die area, frozen outline | 34,740 um2 | 34,740 um2 | runs/030 |
 
 Timing figures are from the sign-off's own extraction of the routed
 design. Every path through a macro, the power and the IR drop rest on the
@@ -74,16 +74,20 @@ estimates.
 
 ## Releases
 
-Release 1.0 is commit 2ab3c35. Its database is the final one of run 027
-(`make signoff` on a clean clone, SIGNOFF PASS, runs/027 and the run 027
+Release 1.1 is commit e53620a. Its database is the final one of run 030
+(`make signoff` on a clean clone, SIGNOFF PASS, runs/030 and the run 030
 rows of runs/signoff.csv), and its hand-off views are the committed
 `views/wct.lef`, `views/wct_SS.lib` and `views/wct_FF.lib`, which the
 sign-off's `rebuilt` check found equal to the ones that the run built.
-doc/integration.rst gives the chip what it needs for the six copies, and
-doc/skew_plan.rst the clock plan as built. The open items above stay open
-in release 1.0. Later commits on main change the project's scripts, the
-probes and the documents; the flow's stages and the RTL are those of
-release 1.0.
+From release 1.0 it differs only in the ECO stage's scan clock change:
+the LEF is the same, and the Liberty views moved by up to 1.2 ps at SS,
+most at a scan input. doc/integration.rst gives the chip what it needs
+for the six copies, and doc/skew_plan.rst the clock plan as built. The
+open items above stay open in release 1.1. Later commits on main change
+the records, the documents and the probes only.
+
+Release 1.0 is commit 2ab3c35, the final database of run 027 (runs/027),
+which missed only scan_clk's insertion in scan shift.
 
 ## RTL freeze
 
@@ -154,8 +158,11 @@ a non-default rule (run 026), so those nets leave their rule while it
 runs and get it back after. A start that stops on a pin without an access
 point lists that net, and make starts the stage again, three times at
 most. In run 027 (release 1.0) it took two starts, 51 minutes in all,
-against about two hours for the earlier stage that routed every net
-again (run 025). The router still holds about 46 GB by its own count, so
+and in run 030 (release 1.1) one start of about 25 minutes, against
+about two hours for the earlier stage that routed every net again (run
+025). Since run 030 the stage also moves scan_clk's select gate for the
+core root next to its pin and sizes the scan delay chains of the dfi and
+ring roots again (`flow/eco_scan_clock.tcl`). The router still holds about 46 GB by its own count, so
 `make signoff` wants the machine to itself. The threshold-swap stage
 after it mends setup that the new wires cost by swapping cells to faster
 flavours, which keeps every wire.
