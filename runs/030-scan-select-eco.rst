@@ -116,6 +116,11 @@ There were 386 hold endpoints against 379, and 391 hold buffers against
 non-default rule left it while the router ran.
 
 The router ran in one start, with no pin left without an access point.
+The copied build folder held run 027's list of nets whose pins had lost
+their access points (``net8311``), so that net lost its wires and was
+routed with the touched ones from the first start; from an empty folder
+the stage would first stop on it with DRT-1231 and start again, as in
+run 027.
 Pin access took 3.8 minutes, and routing took 15.8 minutes on 13
 threads, with a peak of 45.2 GB by the router's own count. The whole
 stage took about 25 minutes (run 027: two starts, 51 minutes).
