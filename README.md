@@ -158,7 +158,8 @@ a non-default rule (run 026), so those nets leave their rule while it
 runs and get it back after. A start that stops on a pin without an access
 point lists that net, and make starts the stage again, three times at
 most. In run 027 (release 1.0) it took two starts, 51 minutes in all,
-and in run 030 (release 1.1) one start of about 25 minutes, against
+and in run 030 (release 1.1), which began with run 027's list of such
+nets, one start of about 25 minutes, against
 about two hours for the earlier stage that routed every net again (run
 025). Since run 030 the stage also moves scan_clk's select gate for the
 core root next to its pin and sizes the scan delay chains of the dfi and
