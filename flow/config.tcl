@@ -7,7 +7,9 @@ if {[info exists ::env(WCT_BUILD)]} {
 } else {
     set build $root/build/$design
 }
-set threads 8
+# Release databases are built on 13 threads, since the router's result
+# depends on the count.
+set threads 13
 if {[info exists ::env(WCT_THREADS)]} {
     set threads $::env(WCT_THREADS)
 }

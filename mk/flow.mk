@@ -4,6 +4,13 @@
 # when the hash differs, so a fresh checkout or a touched file costs nothing.
 
 FLOW_DIR ?= build/wct
+
+# Thread count of every tool step, part of each stage's hash, because the
+# router's result depends on it. Release databases are built on 13, and
+# CI's flow through placement passes its own.
+WCT_THREADS ?= 13
+export WCT_THREADS
+
 FLOW_LOGS := $(FLOW_DIR)/logs
 FLOW_OPENROAD = WCT_BUILD=$(FLOW_DIR) openroad -no_init -no_splash -exit
 FLOW_YOSYS = WCT_BUILD=$(FLOW_DIR) WCT_FILE_LIST=$(FLOW_FILE_LIST) yosys
@@ -16,7 +23,7 @@ FLOW_RTL := $(FLOW_FILE_LIST) $(shell sed -e 's|//.*||' $(FLOW_FILE_LIST) 2>/dev
 # Hash of a stage's inputs, the platform and the tool versions
 define flow_hash
 	@mkdir -p $(FLOW_DIR) $(FLOW_LOGS)
-	@{ echo "$(FLOW_HOME)"; $(if $(2),echo "$(2)";) $(FLOW_OPENROAD) -version 2>/dev/null | head -1; $(FLOW_YOSYS) -V; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo "$(FLOW_HOME)"; echo "threads $(WCT_THREADS)"; $(if $(2),echo "$(2)";) $(FLOW_OPENROAD) -version 2>/dev/null | head -1; $(FLOW_YOSYS) -V; sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 

@@ -149,7 +149,10 @@ all corners, every group), then the project's own scripts: `make measure`
 (skew among unscheduled sinks and insertion delay of every clock in the
 mode that uses it, planned offsets, hold-buffer area, SLVT share,
 utilization), `make scan-shift`, `make measure-selftest`, `make reset-x`
-and `make views-check`. With one flat level there is no flat-timing script
+and `make views-check`. Every tool step runs on 13 threads, which is how
+release databases are built, since the router's result depends on the
+count; the count is part of each stage's hash, and `WCT_THREADS` changes
+it for a run that is not a release. With one flat level there is no flat-timing script
 to write: sign-off times the whole design as it stands. The ECO stage
 repairs slew, setup and hold on the routed parasitics and routes again
 only the nets that it touched; every other wire stays (since commit
