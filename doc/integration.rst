@@ -351,14 +351,14 @@ The views are nominal at their corner. ``write_timing_model`` sets the
 SDC's derates aside, the 5% on-chip variation and the 10% on the macros
 alike, so neither is in the arcs or in the clock-tree figures. At the chip
 the block must be timed with the chip's own on-chip variation on the model,
-and that cannot give back the block's figures exactly. Run 012 shows how
-far the view then lies from the block's sign-off timing (see Open items).
-The 14 macros inside the block have typical-only timing views, so every
-arc that runs through a macro is an estimate.
+and that cannot give back the block's figures exactly. The margins below
+give how far the views lie from the block's sign-off timing. The 14 macros
+inside the block have typical-only timing views, so every arc that runs
+through a macro is an estimate.
 
 Each clock-to-output arc holds the late arrival only. The chip's hold
 checks at the block's outputs therefore see a later output than the block
-gives (see Open items).
+gives (see Margins at the chip).
 
 The ASAP7 rules of the platform hold one process corner, so SS and FF have
 one extraction, written twice. It sets the cut resistances of the
@@ -400,9 +400,63 @@ whose output buffers stood up to 171 um from their pins: the model takes
 the wire behind such a buffer as pin load and leaves out its resistance.
 Since commit 9e6fc10 every port buffer stands at its pin. The views give
 the clock trees without on-chip variation, so their insertion lies below
-the table of the clock section. How far the views lie from the block's
-sign-off timing, which has the on-chip variation, was measured on run 012
-only (see Open items).
+the table of the clock section.
+
+Margins at the chip
+~~~~~~~~~~~~~~~~~~~
+
+``make view-margins`` (``scripts/view_margins.tcl``) measures how much
+slack each view gives away against the block's sign-off timing. It reads
+the same database, SPEF and Liberty as ``make views-check`` and times each
+corner in a session of its own. The block is timed as in sign-off, with
+the 5% on-chip variation, the 10% macro derate, propagated clocks and the
+extracted parasitics, and without the port driver, as the views are
+written. The model is then timed alone with the same arrivals at its pins.
+At an input the margin is the view's setup or hold slack less the block's.
+At an output it is the block's late arrival less the view's
+clock-to-output, and for hold it is how much sooner the block's earliest
+output change comes than the view's arc, once with the derates and once
+without them. A positive figure is time that the view gives away.
+
+.. list-table:: Slack given away by the views, worst port group, run 030 (``make view-margins``)
+   :header-rows: 1
+
+   * - Check
+     - SS (ps)
+     - FF (ps)
+   * - Setup at inputs
+     - 36.1 (``sch_fl_done_ready``)
+     - 19.7 (``sch_grant_ready``)
+   * - Clock-to-output
+     - 33.4 (``sch_lk1_ready``)
+     - 19.2 (``sch_lk1_ready``)
+   * - Hold at inputs
+     - 26.3 (``sch_lk1_addr``)
+     - 15.7 (``sch_lk1_addr``)
+   * - Earliest output change before the view's arc, with on-chip variation
+     - 56.2 (``sch_fl_done_valid``)
+     - 31.2 (``sch_fl_done_valid``)
+   * - Same, without on-chip variation
+     - 30.5 (``sch_fl_done_valid``)
+     - 15.5 (``sch_fl_done_valid``)
+
+The chip must add the margins below on each copy's ports, or time the
+model with a derate of its own that covers them. They are the figures
+above, rounded up to the next picosecond.
+
+==========================================  ======  ======
+Margin on the model                         SS      FF
+==========================================  ======  ======
+Setup, at inputs and at outputs             37 ps   20 ps
+Hold at the block's inputs                  27 ps   16 ps
+Hold at the chip's flops behind outputs     57 ps   32 ps
+==========================================  ======  ======
+
+Without the derates the output hold figure is 30.5 ps at SS, which is
+what the late-only arc costs by itself, and the derates add the rest.
+Every port is registered at the edge, so no path in these figures crosses
+a macro, but the clock trees also drive the macros' clock pins, whose load
+comes from the typical-only views. The margins are therefore estimates.
 
 Power
 -----
@@ -493,15 +547,18 @@ names run 012, its figure was not measured again.
        chip's own drop adds to it.
    * - Liberty views and on-chip variation
      - The views leave out the 5% on-chip variation and the 10% macro
-       derate. Against the block's sign-off timing they gave up to 37.4 ps
-       more slack at SS and 23.0 ps at FF in run 012, so each copy's ports
-       need that margin at the chip, or the chip's own derate on the model.
+       derate. Against the block's sign-off timing they give up to 36.1 ps
+       of setup slack at SS and 19.7 ps at FF, and 26.3 ps and 15.7 ps of
+       hold slack at the inputs (run 030, ``make view-margins``, an
+       estimate). Each copy's ports need 37 ps and 20 ps of setup margin
+       and 27 ps and 16 ps of hold margin at the chip, or the chip's own
+       derate on the model.
    * - Early clock-to-output
-     - The views give each output its late arrival only. In run 012 the
-       earliest output change of the block came up to 39.0 ps sooner at SS
-       and 19.8 ps at FF without on-chip variation, and 72.0 ps and 39.5 ps
-       with it, so the chip's hold checks at the block's outputs need that
-       margin.
+     - The views give each output its late arrival only. In run 030 the
+       earliest output change of the block comes up to 30.5 ps sooner at
+       SS and 15.5 ps at FF without on-chip variation, and 56.2 ps and
+       31.2 ps with it (``make view-margins``, an estimate), so the chip's
+       hold checks at the block's outputs need 57 ps and 32 ps of margin.
    * - Reset pins in the views
      - The views turn the block's bound on ``core_rst_n``, ``dfi_rst_n``
        and ``ring_rst_n`` (one core period from the pin to the reset

@@ -9,7 +9,7 @@ VIEWS_OPENROAD := openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 VIEWS_TIME_LIMIT ?= 3600
 VIEWS_SDC := $(VIEWS_DIR)/wct_func_views.sdc
 
-.PHONY: views views-check views-check-corner skew-plan
+.PHONY: views views-check views-check-corner view-margins skew-plan
 
 # One tool session into the views folder, keeping its log
 #   1 log name
@@ -78,6 +78,32 @@ views-check:
 
 views-check-corner:
 	$(call views_compare,$(VIEWS_CHECK_CORNER),$(VIEWS_CHECK_LIB),$(VIEWS_CHECK_DIR))
+
+# Slack that each view gives away against the block's sign-off timing
+# The block session is the one of views-check, and the margins session
+# times the model alone against its table of port figures.
+VIEWS_MARGINS_DIR ?= $(VIEWS_DIR)/margins
+
+view-margins:
+	@mkdir -p $(VIEWS_MARGINS_DIR)
+	@status=0; \
+	for corner in SS FF; do \
+		echo "view-margins: wct_$$corner.lib at $$corner"; \
+		env COMPARE_ROLE=block COMPARE_CORNER=$$corner COMPARE_TABLE=$(VIEWS_MARGINS_DIR)/ports_$$corner.txt \
+			COMPARE_SDC=$(VIEWS_SDC) COMPARE_ODB=$(VIEWS_ODB) COMPARE_SPEF=$(VIEWS_DIR)/wct_$$corner.spef \
+			timeout $(VIEWS_TIME_LIMIT) $(VIEWS_OPENROAD) scripts/compare_liberty.tcl \
+			> $(VIEWS_MARGINS_DIR)/block_$$corner.log 2>&1 \
+		|| { tail -n 20 $(VIEWS_MARGINS_DIR)/block_$$corner.log; status=1; continue; }; \
+		env MARGINS_CORNER=$$corner MARGINS_TABLE=$(VIEWS_MARGINS_DIR)/ports_$$corner.txt \
+			MARGINS_SDC=$(VIEWS_SDC) MARGINS_LIB=$(VIEWS_DIR)/wct_$$corner.lib \
+			timeout $(VIEWS_TIME_LIMIT) sta -no_init -no_splash -exit scripts/view_margins.tcl \
+			> $(VIEWS_MARGINS_DIR)/margins_$$corner.log 2>&1 || status=1; \
+		grep -E '^(FIGURE|FAIL)' $(VIEWS_MARGINS_DIR)/margins_$$corner.log > $(VIEWS_MARGINS_DIR)/margins_$$corner.txt; \
+		sed -n '/^Group/,/^$$/p' $(VIEWS_MARGINS_DIR)/margins_$$corner.log; \
+		grep -E '^FAIL|^FIGURE worst' $(VIEWS_MARGINS_DIR)/margins_$$corner.txt \
+			|| { tail -n 20 $(VIEWS_MARGINS_DIR)/margins_$$corner.log; status=1; }; \
+	done; \
+	exit $$status
 
 # Achieved columns of the skew plan, from the results of make measure-clocks
 SKEW_PLAN_RUN ?=
