@@ -29,7 +29,7 @@ define flow_run
 	@$(1) > $(FLOW_LOGS)/$(2).log 2>&1 || { rm -f $@; tail -n 40 $(FLOW_LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place ci-checks ci-flow check-floorplan picture picture-final picture-congestion vt-share early cts global-route route finish eco vt-swap flow-clean FORCE
+.PHONY: synth floorplan place ci-checks ci-flow check-floorplan picture picture-final picture-congestion picture-floorplan vt-share early cts global-route route finish eco vt-swap flow-clean FORCE
 FORCE:
 
 # Synthesis
@@ -192,6 +192,26 @@ picture-final: $(FLOW_DIR)/6_final.odb
 # Wire demand of the global-route database as a heat map (RUDY)
 picture-congestion: $(FLOW_DIR)/5_1_2_grt.odb
 	$(call flow_run,QT_QPA_PLATFORM=offscreen WCT_PICTURE_STAGE=5_1_2_grt WCT_PICTURE_LAYERS="" WCT_PICTURE_HEATMAP="Estimated Congestion (RUDY)" $(FLOW_OPENROAD) flow/picture.tcl,picture_congestion)
+
+# Floorplan picture, macros labelled and cells coloured by unit
+# The database is read where it lies and never rebuilt, so that a release's
+# folder can be drawn without writing to it. Labels and highlights need the
+# GUI, which runs offscreen. openroad -gui exits with 0 whatever the script
+# returns, so the target judges the log and the new picture instead.
+PICTURE_FLOORPLAN_ODB ?= $(FLOW_DIR)/3_place.odb
+PICTURE_FLOORPLAN ?= $(FLOW_DIR)/reports/3_place_floorplan.png
+PICTURE_FLOORPLAN_LOG = $(basename $(PICTURE_FLOORPLAN)).log
+picture-floorplan:
+	@test -r $(PICTURE_FLOORPLAN_ODB) || { echo "picture-floorplan: cannot read $(PICTURE_FLOORPLAN_ODB)"; exit 1; }
+	@mkdir -p $(dir $(PICTURE_FLOORPLAN))
+	@rm -f $(PICTURE_FLOORPLAN)
+	@echo "flow: picture_floorplan"
+	@QT_QPA_PLATFORM=offscreen WCT_PICTURE_ODB=$(PICTURE_FLOORPLAN_ODB) WCT_PICTURE_OUTPUT=$(PICTURE_FLOORPLAN) \
+		timeout 1200 openroad -gui -no_init -no_splash -threads 2 flow/picture_floorplan.tcl \
+		> $(PICTURE_FLOORPLAN_LOG) 2>&1 || { tail -n 20 $(PICTURE_FLOORPLAN_LOG); exit 1; }
+	@! grep '^picture: FAIL' $(PICTURE_FLOORPLAN_LOG) || exit 1
+	@test -s $(PICTURE_FLOORPLAN) || { echo "picture-floorplan: no picture in $(PICTURE_FLOORPLAN)"; exit 1; }
+	@grep '^picture:' $(PICTURE_FLOORPLAN_LOG)
 
 # SLVT share of the newest placed or final database
 FLOW_VT_DB = $(lastword $(wildcard $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/6_final.odb))

@@ -7,7 +7,13 @@ in flight, and reports when a write group is flushed or persisted. The block
 is one flat level, `wct`, hardened on ASAP7 at 850 MHz with 14 SRAM macros,
 and is placed six times on the server chip.
 
-![wct routed, M2 to M7, run 030 (release 1.1)](runs/030-final.png)
+![wct placed, macros by unit and standard cells coloured by unit, run 030 (release 1.1)](runs/030-floorplan.png)
+
+The picture shows the placed database of run 030, drawn by `make
+picture-floorplan` (`flow/picture_floorplan.tcl`). The macros stand on the
+north and south edges in pairs mirrored about their pin channels. A cell
+without a hierarchical name is coloured by the nearest named cell on its
+nets. The routed layout is runs/030-final.png.
 
 **Release 1.1 is signed off.** It is commit e53620a, and its database is
 the final one of run 030, which gave SIGNOFF PASS (28 checks passed, none
@@ -177,6 +183,7 @@ flavours, which keeps every wire.
 | `make global-route`, `route` | global routing with setup and hold repair (`5_1_grt`), detailed routing (`5_route`) |
 | `make eco`, `vt-swap`, `finish` | ECO on the routed database, routing the touched nets again (`5_2_eco`), threshold swaps for setup on its extracted wires (`5_3_vt`), fill, GDS, DEF, netlist and SPEF (`6_final`) |
 | `make picture`, `picture-final`, `picture-congestion` | layout pictures of the placed and final databases, and the wire-demand heat map of the global routes |
+| `make picture-floorplan` | the placed database with the macros labelled and the cells coloured by unit (`PICTURE_FLOORPLAN_ODB` and `PICTURE_FLOORPLAN` name the database and the picture) |
 | `make bench` | every bench run outside sign-off |
 | `make bench-banks6` | the bench at six hazard banks |
 | `make reset-x` | four-state reset simulation in Icarus |
@@ -189,6 +196,7 @@ flavours, which keeps every wire.
 | `make bench-reset-seeds` | the reset test on 200 seeds; every seed must pass |
 | `make views` | GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF and the SDC of each mode, in `build/wct/handoff` |
 | `make views-check` | compares each Liberty view with the block's own timing at its corner |
+| `make view-margins` | the slack that each Liberty view gives away against the block's sign-off timing, and the hold margin at the block's outputs, in `build/wct/handoff/margins` |
 | `make skew-plan SKEW_PLAN_RUN=NNN` | writes the achieved columns of the clock plan (`doc/skew_plan.rst`) from the measure results |
 
 A stage is rebuilt when the content of its inputs changes, not their dates.
