@@ -9,6 +9,7 @@ RUMUR ?= rumur
 
 MODEL_MESSAGES := models/wct_messages.m
 MODEL_PIPELINE := models/wct_pipeline.m
+MODEL_HOLD := models/wct_pipeline_hold.m
 
 # Build and run one model.
 #   1 run name
@@ -45,14 +46,16 @@ endef
 
 .PHONY: model model-messages model-messages-persist-offline \
         model-messages-persist-out-of-turn model-messages-ack-marks-all \
-        model-pipeline model-pipeline-replay-at-result
+        model-pipeline model-pipeline-replay-at-result \
+        model-pipeline-hold model-pipeline-hold-move-drops-wake model-pipeline-hold-deaf-in-relookup
 
 # Every verifier starts its own threads, so the runs go one at a time.
 .NOTPARALLEL: model
 
 model: model-messages model-messages-persist-offline \
        model-messages-persist-out-of-turn model-messages-ack-marks-all \
-       model-pipeline model-pipeline-replay-at-result
+       model-pipeline model-pipeline-replay-at-result \
+       model-pipeline-hold model-pipeline-hold-move-drops-wake model-pipeline-hold-deaf-in-relookup
 
 model-messages:
 	$(call run_model,messages,$(MODEL_MESSAGES),,$(MODEL_THREADS),)
@@ -71,3 +74,12 @@ model-pipeline:
 
 model-pipeline-replay-at-result:
 	$(call run_model,pipeline_replay_at_result,$(MODEL_PIPELINE),s/^  REPLAY_AT_RESULT: false;/  REPLAY_AT_RESULT: true;/,1,invariant "blocked read has a wake-up source" failed)
+
+model-pipeline-hold:
+	$(call run_model,pipeline_hold,$(MODEL_HOLD),,$(MODEL_THREADS),)
+
+model-pipeline-hold-move-drops-wake:
+	$(call run_model,pipeline_hold_move_drops_wake,$(MODEL_HOLD),s/^  MOVE_CARRIES_WAKE: true;/  MOVE_CARRIES_WAKE: false;/,1,invariant "blocked read has a wake-up source" failed)
+
+model-pipeline-hold-deaf-in-relookup:
+	$(call run_model,pipeline_hold_deaf_in_relookup,$(MODEL_HOLD),s/^  HOLD_WAKES_IN_RELOOKUP: true;/  HOLD_WAKES_IN_RELOOKUP: false;/,1,invariant "blocked read has a wake-up source" failed)

@@ -183,7 +183,7 @@ flavours, which keeps every wire.
 | `make bench` | every bench run outside sign-off |
 | `make bench-banks6` | the bench at six hazard banks |
 | `make reset-x` | four-state reset simulation in Icarus |
-| `make model` | both Murphi protocol models (outside CI, about 3 minutes) |
+| `make model` | the Murphi message and pipeline models, the pipeline also with the hold store, and their seeded variants (outside CI, about 4 minutes on two threads) |
 | `make measure` | skew, insertion, offsets, hold-buffer area, SLVT share, utilization |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
 | `make drop-map` | static IR-drop map of both rails from the last sign-off's drop analysis (`scripts/drop_map.py`; stops on a missing file or an unparsed line) |
