@@ -29,7 +29,7 @@ define flow_run
 	@$(1) > $(FLOW_LOGS)/$(2).log 2>&1 || { rm -f $@; tail -n 40 $(FLOW_LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place ci-checks ci-flow check-floorplan picture picture-final picture-congestion vt-share early cts global-route route finish eco vt-swap flow-clean FORCE
+.PHONY: synth area-units floorplan place ci-checks ci-flow check-floorplan picture picture-final picture-congestion vt-share early cts global-route route finish eco vt-swap flow-clean FORCE
 FORCE:
 
 # Synthesis
@@ -39,6 +39,13 @@ $(FLOW_DIR)/1_synth.hash: $(FLOW_SYNTH_INPUTS) FORCE
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.hash
 	$(call flow_run,$(FLOW_YOSYS) -c flow/synth.tcl,1_synth)
 synth: $(FLOW_DIR)/1_synth.v
+
+# Area by unit, with the unit levels kept, beside the flat synthesis
+area-units: $(FLOW_DIR)/1_synth.v
+	$(call flow_run,$(FLOW_YOSYS) -c scripts/area_units.tcl,area_units)
+	@python3 scripts/area_units.py $(FLOW_DIR)/reports/area_units_all.json \
+		$(FLOW_DIR)/reports/area_units_flops.json $(FLOW_DIR)/reports/area_units_macros.json \
+		$(FLOW_DIR)/reports/synth_stat.txt $(FLOW_DIR)/reports/area_units.txt
 
 # Floorplan, macros, pins, taps and power grid
 FLOW_FLOORPLAN_INPUTS := $(FLOW_DIR)/1_synth.v constraints/func.sdc $(FLOW_SETUP) \
