@@ -86,7 +86,7 @@ module wct_idtab #(
                 .write_entry  (write_entry),
                 .search_index (read_id[d / 2][7:0]),
                 .search_hit   (buffer_hit[d]),
-                .search_entry (buffer_entry[d]),
+                .found_entry  (buffer_entry[d]),
                 .room         (idtab_room[d])
             );
 
@@ -109,7 +109,6 @@ module wct_idtab #(
             reg        fetch_valid;
             reg        fetch_select;
             reg        fetch_hit;
-            reg [56:0] fetch_entry;
             reg        valid;
             reg        select;
             reg [56:0] entry;
@@ -136,14 +135,13 @@ module wct_idtab #(
                 if (read_valid[c]) begin
                     fetch_select <= read_id[c][8];
                     fetch_hit <= buffer_hit[2 * c + read_id[c][8]];
-                    fetch_entry <= buffer_entry[2 * c + read_id[c][8]];
                 end
             end
 
             always @(posedge clk) begin
                 if (fetch_valid) begin
                     select <= fetch_select;
-                    entry <= fetch_hit ? fetch_entry : table_rdata[2 * c + fetch_select][56:0];
+                    entry <= fetch_hit ? buffer_entry[2 * c + fetch_select] : table_rdata[2 * c + fetch_select][56:0];
                 end
             end
 

@@ -21,8 +21,8 @@ module wct_idtab_buffer #(
     output wire [56:0] write_entry,
 
     input  wire [7:0]  search_index,
-    output reg         search_hit,
-    output reg  [56:0] search_entry,
+    output wire        search_hit,
+    output reg  [56:0] found_entry,
 
     output wire        room
 );
@@ -129,13 +129,25 @@ module wct_idtab_buffer #(
         end
     endgenerate
 
-    integer i;
+    // Chosen slot, read out in the next cycle
+    // We keep the slot rather than its entry. A search comes with a read, which
+    // holds the port, and a push never lands on a valid slot, so the slot
+    // still holds the same entry in the next cycle.
+    reg [DEPTH-1:0] found;
+    integer         i;
+
+    assign search_hit = |match;
+
+    always @(posedge clk) begin
+        if (read) begin
+            found <= chosen;
+        end
+    end
 
     always @* begin
-        search_hit = |match;
-        search_entry = 57'd0;
+        found_entry = 57'd0;
         for (i = 0; i < DEPTH; i = i + 1) begin
-            search_entry = search_entry | ({57{chosen[i]}} & entry[i]);
+            found_entry = found_entry | ({57{found[i]}} & entry[i]);
         end
     end
 
