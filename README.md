@@ -173,6 +173,7 @@ flavours, which keeps every wire.
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place` | one flow stage each, saved as a database in `build/wct` |
+| `make area-units` | standard-cell area by unit with the unit levels kept, beside the flat synthesis (`build/wct/reports/area_units.txt`; stops on a missing unit or an unreadable report) |
 | `make cts` | clock trees and macro taps (`4_1_cts`), scan reorder and hold repair (`4_cts`) |
 | `make global-route`, `route` | global routing with setup and hold repair (`5_1_grt`), detailed routing (`5_route`) |
 | `make eco`, `vt-swap`, `finish` | ECO on the routed database, routing the touched nets again (`5_2_eco`), threshold swaps for setup on its extracted wires (`5_3_vt`), fill, GDS, DEF, netlist and SPEF (`6_final`) |
