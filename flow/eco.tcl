@@ -1,6 +1,7 @@
 # ECO on the routed database: slew, setup and hold on extracted parasitics
 
 source [file join [file dirname [info script]] setup.tcl]
+source $root/flow/router_peak.tcl
 open_stage 5_route
 set ::clock_tree_built 1
 read_sdc $root/constraints/flow.sdc
@@ -184,7 +185,9 @@ if {[llength $touched] == 0} {
 # iterations; iteration 0 still visits the whole die.
 set route_log $build/reports/5_2_eco_droute.txt
 set route_args [list -output_drc $build/reports/5_2_eco_drc.rpt -drc_report_iter_step 1 -verbose 1]
-if {[catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
+set failed [catch {tee -file $route_log [list detailed_route {*}$route_args]} message]
+report_router_peak
+if {$failed} {
     if {$message ne "DRT-1231"} {
         error $message
     }

@@ -1,6 +1,7 @@
 # Detailed routing, signals on M2 to M7, from the global routes
 
 source [file join [file dirname [info script]] setup.tcl]
+source $root/flow/router_peak.tcl
 open_stage 5_1_2_grt
 set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
@@ -19,6 +20,7 @@ detailed_route \
     -output_drc $build/reports/5_route_drc.rpt \
     -drc_report_iter_step 1 \
     -verbose 1
+report_router_peak
 global_connect
 
 # Extraction drops the router's patches, so the database is written first.

@@ -112,18 +112,28 @@ $(FLOW_DIR)/5_1_2_grt.odb: $(FLOW_DIR)/5_1_2_grt.hash
 	$(call flow_run,$(FLOW_OPENROAD) flow/global_route_repair.tcl,5_1_2_grt)
 global-route: $(FLOW_DIR)/5_1_2_grt.odb
 
+# Router sessions
+# glibc keeps the memory that the router frees after each group of tiles.
+# FLOW_ROUTER_MALLOC=LD_PRELOAD=libjemalloc.so.2 hands it back (iteration 0
+# on 13 threads peaked at 37.2 GB against 40.9 and ended at 6.0 GB against
+# 37.9, run 031), but it changed the router's result (37,450 violations
+# after iteration 0 against 38,014), so it stays off until a whole routing
+# with it has been checked. It enters the routing and ECO hashes.
+FLOW_ROUTER_MALLOC ?=
+FLOW_ROUTER_OPENROAD = $(FLOW_ROUTER_MALLOC) $(FLOW_OPENROAD)
+
 # Detailed routing
-FLOW_ROUTE_INPUTS := $(FLOW_DIR)/5_1_2_grt.odb $(FLOW_SDC) $(FLOW_SETUP) flow/route.tcl
+FLOW_ROUTE_INPUTS := $(FLOW_DIR)/5_1_2_grt.odb $(FLOW_SDC) $(FLOW_SETUP) flow/route.tcl flow/router_peak.tcl
 $(FLOW_DIR)/5_route.hash: $(FLOW_ROUTE_INPUTS) FORCE
-	$(call flow_hash,$(FLOW_ROUTE_INPUTS))
+	$(call flow_hash,$(FLOW_ROUTE_INPUTS),$(FLOW_ROUTER_MALLOC))
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.hash
-	$(call flow_run,$(FLOW_OPENROAD) flow/route.tcl,5_route)
+	$(call flow_run,$(FLOW_ROUTER_OPENROAD) flow/route.tcl,5_route)
 route: $(FLOW_DIR)/5_route.odb
 
 # ECO on the routed database
-FLOW_ECO_INPUTS := $(FLOW_DIR)/5_route.odb $(FLOW_SDC) $(FLOW_SETUP) flow/eco.tcl flow/eco_scan_clock.tcl flow/scan.tcl
+FLOW_ECO_INPUTS := $(FLOW_DIR)/5_route.odb $(FLOW_SDC) $(FLOW_SETUP) flow/eco.tcl flow/eco_scan_clock.tcl flow/scan.tcl flow/router_peak.tcl
 $(FLOW_DIR)/5_2_eco.hash: $(FLOW_ECO_INPUTS) FORCE
-	$(call flow_hash,$(FLOW_ECO_INPUTS))
+	$(call flow_hash,$(FLOW_ECO_INPUTS),$(FLOW_ROUTER_MALLOC))
 # The stage keeps every wire that it does not touch. A start whose router
 # stops on a pin without an access point (FLW-0033) lists that pin's net, and
 # the next start takes the net's wires off as well; three starts at most.
@@ -132,7 +142,7 @@ $(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_2_eco.hash
 	@mkdir -p $(FLOW_LOGS)
 	@for start in 1 2 3; do \
 		echo "flow: 5_2_eco, start $$start"; \
-		if $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/5_2_eco_start$$start.log 2>&1; then \
+		if $(FLOW_ROUTER_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/5_2_eco_start$$start.log 2>&1; then \
 			cp $(FLOW_LOGS)/5_2_eco_start$$start.log $(FLOW_LOGS)/5_2_eco.log; \
 			exit 0; \
 		fi; \
