@@ -259,3 +259,11 @@ only, so every figure that crosses a macro is an estimate as well.
      - 0
      - 0 after four iterations of the ECO's router
      - 18,197
+   * - :doc:`031-router-memory`
+     - router memory probes on run 025's global route (release 1.1's build folder): iteration 0 only, no database written; jemalloc lowers the peak but changes the router's result, so the flow keeps glibc
+     - 
+     - 
+     - 
+     - 
+     - 38,014 after iteration 0 with glibc (run 025); 37,450 with jemalloc
+     - 
