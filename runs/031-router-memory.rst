@@ -220,6 +220,14 @@ differently. For that reason the flow keeps glibc. ``mk/flow.mk`` has
 front of the routing and ECO stages and enters their hashes, so a
 database routed with it is never taken for the flow's own.
 
+A second jemalloc start on the same database and 13 threads
+(``tests/probes/route_memory.tcl`` with ``LD_PRELOAD=libjemalloc.so.2``)
+read 7,774 violations at 30% of iteration 0, at 14.0, 24.2 and 9.6 GB,
+against 7,821 in the first start. jemalloc routing therefore does not even
+repeat itself, while glibc gave 7,774 in every start. A release database
+could not be rebuilt from the committed files with it, which settles the
+question for now. The start was stopped at 30%.
+
 Peak line
 ---------
 
