@@ -267,3 +267,48 @@ only, so every figure that crosses a macro is an estimate as well.
      - 
      - 38,014 after iteration 0 with glibc (run 025); 37,450 with jemalloc
      - 
+
+How the flow runs
+-----------------
+
+The ECO stage repairs slew, setup and hold on the routed parasitics and
+routes again only the nets that it touched; every other wire stays (since
+commit 1bb6bc8). The router misreads the kept wires of the clock nets that
+carry a non-default rule (run 026), so those nets leave their rule while
+it runs and get it back after. A start that stops on a pin without an
+access point lists that net, and make starts the stage again, three times
+at most. In run 027 (release 1.0) it took two starts, 51 minutes in all,
+and in run 030 (release 1.1), which began with run 027's list of such
+nets, one start of about 25 minutes, against about two hours for the
+earlier stage that routed every net again (run 025). Since run 030 the
+stage also moves scan_clk's select gate for the core root next to its pin
+and sizes the scan delay chains of the dfi and ring roots again
+(``flow/eco_scan_clock.tcl``). The threshold-swap stage after it mends
+setup that the new wires cost by swapping cells to faster flavours, which
+keeps every wire.
+
+The detailed router's memory is the live data of the largest group of
+tiles in its iteration 0, plus what glibc keeps of the groups before it
+(run 031). The routing and ECO stages print the router's peak
+(``FLW-0050``). Runs 025, 027 and 030 peaked at 44.6 GB (routing), 47.8,
+45.7 and 45.2 GB (ECO) by the router's own count, with a 16 GB swap file
+standing by outside the repository.
+
+Release 1.1 (run 030) was ``make signoff`` in a clean clone of commit
+47d03e9 whose build folder held run 027's stages up to detailed routing,
+kept by their hashes; run 025 had built them from an empty folder on
+commit 9e6fc10. The views that run 030 built were committed as e53620a,
+and ``make signoff`` went on in the same clone. A first attempt at
+scan_clk's insertion, a BUFx16f at the pin at the clock-tree stage (runs
+028 and 029), was taken back when the global route after it read setup
+32.8 ps worse.
+
+CI passed in 714 seconds for commit d0ea9d4 and in 666 seconds for the
+landing of run 030's records. A clean clone of commit d384f05 ran
+``.ci/run`` in 829 seconds on this machine, beside a sign-off run, and one
+of commit e9131b1 in 840 seconds, against the 20 minutes aimed at. The
+parts of the second took: synthesis 5.2 minutes, global placement 1.5,
+detailed placement 3.6, the early sign-off 1.9, with the function
+sign-off (7.9 minutes) beside them. With the timing-driven pass of global
+placement, a clean clone of commit 83a4a69 took 2,227 seconds (23.7
+minutes of them in global placement).

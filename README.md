@@ -15,35 +15,16 @@ north and south edges in pairs mirrored about their pin channels. A cell
 without a hierarchical name is coloured by the nearest named cell on its
 nets. The routed layout is runs/030-final.png.
 
-**Release 1.1 is signed off.** It is commit e53620a, and its database is
-the final one of run 030, which gave SIGNOFF PASS (28 checks passed, none
-failed); the figures below come from it. Run 030 is `make signoff` in a
-clean clone of commit 47d03e9, whose ECO stage moves scan_clk's select
-gate for the core root next to the scan_clk pin and sizes the scan delay
-chains of the dfi and ring roots again (`flow/eco_scan_clock.tcl`). Its
-build folder held run 027's stages up to detailed routing, whose inputs
-that commit does not change, so they were kept by their hashes; run 025
-had built them from an empty folder on commit 9e6fc10. The views that run
-030 built were committed as e53620a, which changes nothing else, and
-`make signoff` went on in the same clone (runs/030). Release 1.0 (run
-027, commit 2ab3c35) had every target but scan_clk's insertion in scan
-shift (399.8 ps at SS against 350). A first attempt at it, a BUFx16f at
-the pin at the clock-tree stage (runs 028 and 029), was taken back when
-the global route after it read setup 32.8 ps worse; the ECO change of
-release 1.1 moves only scan-side cells and their nets on the routed
-database.
-
-The project's scripts on release 1.1's database: `make measure` meets
-every clock target, scan_clk's insertion included (337.1 ps at SS);
-`make scan-shift`, `make reset-x`, `make views-check` (both Liberty
-views within 0.8 ps of the block) and `make measure-selftest` (19 of 19
-expectations) pass (runs/030).
-
-Open, in `signoff/pending` and outside the sign-off's checks: lookups
-below 1,500 a kcycle on 17 of 40 workload seeds (three attempts on the
-bench, none landed), and the bench rows that name what the bench cannot
-see. `signoff run --release` was not run, since the pending list is not
-empty.
+**Release 1.1 is signed off.** It is commit e53620a, whose database is
+the final one of run 030 (SIGNOFF PASS, 28 checks, and every project
+script passes); the figures below come from it. Main has moved on since:
+the admission of lookups is being changed so that blocked lookups wait in
+a hold store of their own (doc/plan.rst, sections Replay and Throughput),
+and that revision has not been routed yet. Open items, in
+`signoff/pending`: lookups below 1,500 a kcycle on 17 of 40 workload
+seeds in release 1.1, the start utilization of 61.6% against 56%, and the
+bench rows that name what the bench cannot see. `signoff run --release`
+was not run, since the pending list is not empty.
 
 ## Targets
 
@@ -80,20 +61,14 @@ estimates.
 
 ## Releases
 
-Release 1.1 is commit e53620a. Its database is the final one of run 030
-(`make signoff` on a clean clone, SIGNOFF PASS, runs/030 and the run 030
-rows of runs/signoff.csv), and its hand-off views are the committed
-`views/wct.lef`, `views/wct_SS.lib` and `views/wct_FF.lib`, which the
-sign-off's `rebuilt` check found equal to the ones that the run built.
-From release 1.0 it differs only in the ECO stage's scan clock change:
-the LEF is the same, and the Liberty views moved by up to 1.2 ps at SS,
-most at a scan input. doc/integration.rst gives the chip what it needs
-for the six copies, and doc/skew_plan.rst the clock plan as built. The
-open items above stay open in release 1.1. Later commits on main change
-the records, the documents and the probes only.
+| Release | Commit | Database | Notes |
+|---|---|---|---|
+| 1.1 | e53620a | run 030, final | SIGNOFF PASS; every project script passes; views `views/wct.lef`, `views/wct_SS.lib`, `views/wct_FF.lib` |
+| 1.0 | 2ab3c35 | run 027, final | missed scan_clk's insertion in scan shift (399.8 ps at SS) |
 
-Release 1.0 is commit 2ab3c35, the final database of run 027 (runs/027),
-which missed only scan_clk's insertion in scan shift.
+doc/integration.rst gives the chip what it needs for the six copies, and
+doc/skew_plan.rst the clock plan as built. How each release run was made
+is in runs/, with its record and its rows of runs/signoff.csv.
 
 ## RTL freeze
 
@@ -125,25 +100,11 @@ OpenROAD-flow-scripts is read where it lies (`$FLOW_HOME`).
 placement with its checks for unconstrained endpoints, unmatched
 constraints, illegal macros and unconnected supplies, `signoff run --early`
 on the placed database, the floorplan and scan check on the legalized
-placement, and the four-state reset simulation. The function sign-off
-and the reset simulation run beside synthesis and placement (`make -j4`,
-7 threads each). Global placement runs without its timing-driven pass
-(`WCT_GP_TIMING_DRIVEN=0`, through `flow/global_place_untimed.tcl`), since
-none of these checks judges timing; the pass alone took about 20 minutes.
-The setting enters the stage's hash, so such a placement never stands in
-for the flow's own.
-
-CI itself passed in 714 seconds for commit d0ea9d4. A clean clone of
-commit d384f05 ran `.ci/run` in 829 seconds (13.8
-minutes) on this machine, beside a sign-off run, and one of commit e9131b1
-in 840 seconds, against the 20 aimed at. The parts of the second took:
-synthesis 5.2 minutes, global placement 1.5, detailed placement 3.6, the
-early sign-off 1.9, with the function sign-off (7.9 minutes) beside them.
-The same clone of commit 83a4a69, with the timing-driven pass, took 2,227
-seconds (37 minutes, 23.7 of them in global placement), and CI itself took
-2,796 seconds for commit 627f342. The run of commit 83a4a69 shared this
-machine with a sign-off run, and the run of commit e9131b1 with the last
-few minutes of the other.
+placement, and the four-state reset simulation. Global placement runs
+without its timing-driven pass (`WCT_GP_TIMING_DRIVEN=0`), since none of
+these checks judges timing; the setting enters the stage's hash, so such a
+placement never stands in for the flow's own. It takes about 11 to 15
+minutes (runs/README.rst gives the timings).
 
 ## Sign-off
 
@@ -155,27 +116,16 @@ all corners, every group), then the project's own scripts: `make measure`
 (skew among unscheduled sinks and insertion delay of every clock in the
 mode that uses it, planned offsets, hold-buffer area, SLVT share,
 utilization), `make scan-shift`, `make measure-selftest`, `make reset-x`
-and `make views-check`. Every tool step runs on 13 threads, which is how
-release databases are built, since the router's result depends on the
-count; the count is part of each stage's hash, and `WCT_THREADS` changes
-it for a run that is not a release. With one flat level there is no flat-timing script
-to write: sign-off times the whole design as it stands. The ECO stage
-repairs slew, setup and hold on the routed parasitics and routes again
-only the nets that it touched; every other wire stays (since commit
-1bb6bc8). The router misreads the kept wires of the clock nets that carry
-a non-default rule (run 026), so those nets leave their rule while it
-runs and get it back after. A start that stops on a pin without an access
-point lists that net, and make starts the stage again, three times at
-most. In run 027 (release 1.0) it took two starts, 51 minutes in all,
-and in run 030 (release 1.1), which began with run 027's list of such
-nets, one start of about 25 minutes, against
-about two hours for the earlier stage that routed every net again (run
-025). Since run 030 the stage also moves scan_clk's select gate for the
-core root next to its pin and sizes the scan delay chains of the dfi and
-ring roots again (`flow/eco_scan_clock.tcl`). The router still holds about 46 GB by its own count, so
-`make signoff` wants the machine to itself. The threshold-swap stage
-after it mends setup that the new wires cost by swapping cells to faster
-flavours, which keeps every wire.
+and `make views-check`. With one flat level there is no flat-timing
+script to write: sign-off times the whole design as it stands.
+
+Every tool step runs on 13 threads, which is how release databases are
+built, since the router's result depends on the count. The count is part
+of each stage's hash, and `WCT_THREADS` changes it for a run that is not
+a release. The detailed router holds up to about 46 GB by its own count
+(runs/031), so `make signoff` wants a 48 GB machine to itself; it takes
+about six hours. How the ECO stage keeps wires and restarts is described
+in runs/README.rst.
 
 ## Other targets
 
