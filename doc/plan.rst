@@ -223,20 +223,54 @@ with about 0.63 reads a cycle. Each bank has a request queue.
 Replay
 ~~~~~~
 
-A lookup takes a replay entry when its bank reads are sent, not when its
-result is known, and the entry is freed again if the result is ``clear``.
-Each removal is compared with all replay entries and with all lookups
-between their bank read and their result, on the removed copy's location
-and tag. A match sets a sticky woken bit. A woken entry is looked up again
-through the banks and is released once no copy of its line remains,
-otherwise it waits for the next wake-up. Allocating when the reads are
-sent is what closes the window in which a removal could pass a lookup that
-has read the bank but not yet entered the queue. The replay queue has 32
-entries, and a lookup port is ready only while its lookups in flight can
-all get one.
+A lookup takes an entry of the lookup queue when its bank reads are sent,
+not when its result is known, and the entry is freed again if the result
+is ``clear``. Each removal is compared with every queue entry, every entry
+of the hold store and every lookup between its bank read and its result,
+on the removed copy's location and tag. A match sets a sticky woken bit.
+Allocating when the reads are sent is what closes the window in which a
+removal could pass a lookup that has read the bank but not yet entered the
+queue.
+
+A lookup answered ``block`` moves from the queue to the hold store, which
+keeps only its line address, port, tag and woken bit. The move takes one
+blocked entry a cycle, round robin, from the cycle after the answer, and
+the lowest free hold entry is written at the same edge. A removal that
+matches in the cycle of the move is carried over with the woken bit, so a
+wake-up is never lost between the two structures. A woken hold entry is
+offered to the stage register, and its re-lookup takes a queue entry
+again through an idle lookup slot. That queue entry carries the index of
+its hold entry. When the re-lookup comes back ``clear`` both are freed and
+the read is released on ``sch_rel_*``. When it comes back ``block`` only
+the queue entry is freed, and the hold entry waits for its next wake-up.
+The hold entry keeps comparing removals while its re-lookup runs, so a
+removal that arrives after the re-lookup has read its banks wakes it
+again.
+
+While the store is full, a blocked lookup stays in its queue entry and is
+looked up again in place, and it moves to the store as soon as an entry
+there is free. When the store and the queue both have a woken lookup, the
+stage register takes them in turn. Until this change a blocked lookup
+always kept its queue entry for the whole write round trip, which closed
+the lookup ports at 2% blocked lookups (section Throughput).
+
+The queue has 24 entries and the store 24. A lookup port is ready while
+the free queue entries are at least the lookups arriving in the cycle plus
+seven. Six of them cover three cycles of lookups on both ports that the
+scheduler may already have let through. The seventh keeps lookups blocked
+in place from taking every entry that the re-lookups out of the store
+need, and such a re-lookup is sent only while the registered free count
+is above the lookups arriving in that cycle.
+
+A re-lookup takes slot 0 when port 0 is idle and slot 1 when only port 1
+is idle. One that has waited eight cycles drops the ready of port 1 for one
+cycle, which leaves a slot idle three cycles later. While both ports offer
+in every cycle the drop repeats every eight cycles, so a re-lookup always
+gets a slot within eleven cycles. The bound and its odds are derived in
+section Throughput.
 
 A bank read that loses its bank to an insert or to a newer lookup's read
-waits in its replay entry. Each half of the banks has one spare read path,
+waits in its queue entry. Each half of the banks has one spare read path,
 which picks a waiting read one cycle ahead, among the banks that the next
 cycle's inserts and slot reads leave free, and sends it in the next cycle.
 A pick that loses its bank after all competes again from the cycle after.
@@ -286,6 +320,98 @@ in the bank pipelines, up to 8. With 82 + 8 = 90 entries at the worst
 point seen, we use 96 entries, each holding a line address and a 10-bit
 copy count. A hot line takes one entry however many copies it has. The
 high-water mark is kept in ``CAM_HIGH``.
+
+Throughput
+----------
+
+With 8 banks the block must sustain one write and 1.5 lookups a core
+cycle, the rates of the interface specification, section Throughput. The
+write rate rests on the credit loop and the ID-table buffers described
+elsewhere. The lookup rate rests on two things in the replay unit: room
+for the lookups that are blocked, and slots for their re-lookups. Both are
+sized here from the traffic, at 1.176 ns a cycle.
+
+Blocked lookups
+~~~~~~~~~~~~~~~
+
+A blocked lookup is held from its answer until its write is removed, which
+is at most one write round trip from transfer to removal. The DIMM answers
+within 420 ns, or 357 cycles, and the grant and response paths add some
+twenty more, so we size for a round trip of W = 380 cycles. The workload
+runs over 100 seeds (``scripts/bench_seeds.sh`` with 100 seeds, before
+this change) kept 342 writes in flight on average at one write a cycle,
+which by Little's law is a mean round trip of 342 cycles, inside that
+figure. We size for a fraction p = 2% of lookups that hit a write in
+flight. The same runs answered 14,223 of 719,382 lookups ``block``
+(1.98%).
+
+By Little's law the store holds on average
+
+   L = 1.5 x p x W = 1.5 x 0.02 x 380 = 11.4 blocked lookups.
+
+Each lookup hits a write on its own, so blocked lookups arrive close to a
+Poisson stream, and the number held at once is close to Poisson with mean
+11.4. A blocked lookup finds a store of n entries full with the
+probability that n or more are held:
+
+===============  ==========================================
+Store entries    Blocked lookups that find it full
+===============  ==========================================
+16               11.5%
+20               1.3%
+24               0.075% (about 1 in 1,300)
+===============  ==========================================
+
+We use 24 entries. A blocked lookup that finds the store full is not
+lost. It stays in its queue entry (section Replay) and moves over when the
+store has room, so the tail costs queue room for a while rather than a
+closed port. Note that W is the longest wait. A lookup of a line written
+a while ago waits only for the rest of the round trip, so the store is
+usually emptier than the table assumes.
+
+Lookup queue
+~~~~~~~~~~~~
+
+Without blocked lookups the queue holds only lookups between their
+transfer and their answer, and re-lookups. A conflict-free lookup keeps
+its entry for five cycles, so 1.5 lookups a cycle keep 7.5 entries busy
+and both ports in every cycle keep 10 busy. The room rule keeps seven
+entries and the two arriving lookups free. With 24 entries 15 are left for
+lookups in flight, twice the conflict-free need at the sustained rate,
+which covers the lookups that wait for a bank behind inserts.
+
+Re-lookup slots
+~~~~~~~~~~~~~~~
+
+A re-lookup has no slot of its own. It waits in the stage register for a
+cycle in which a lookup port is idle, and a third slot would need a third
+CAM search port and a third set of bank reads. We model the scheduler as
+offering a lookup on each port independently with probability 0.75 in
+every cycle, which is the sustained rate. A cycle then has an idle slot
+with probability 1 - 0.75 x 0.75 = 0.4375, so a re-lookup waits 2.3 cycles
+on average, and it sees no idle slot for k cycles with odds 0.5625^k:
+
+==============  =====================================
+Wait (cycles)   Re-lookups that reach it
+==============  =====================================
+2               32%
+4               10%
+8               1.0%
+12              0.10%
+==============  =====================================
+
+A re-lookup that has waited eight cycles drops the ready of port 1 for
+one cycle. About one re-lookup in a hundred does so, and with one
+re-lookup for each blocked lookup (0.03 a cycle) that is one dropped cycle
+in about 3,300, each costing at most one offer of port 1. The drop is still
+needed, because a scheduler that offers on both ports in every cycle never
+leaves a slot idle. It then repeats every eight cycles, and the re-lookup
+goes within eleven cycles, eight of waiting and three from the ready
+register to the slot. A longer bound would add to the release latency of
+every blocked read that meets busy ports, and a shorter one drops ready
+far more often. The earlier rule closed port 1 after two cycles and kept
+it closed until a slot was idle, which at 75% offers hits 32% of
+re-lookups.
 
 Group table
 -----------
@@ -955,7 +1081,8 @@ Structure                   Size
 Hazard banks                8 ``fakeregfile_128x64`` (6 to 8 by
                             ``HAZARD_BANKS``), 128 sets of two 32-bit ways
 Overflow CAM                96 entries, line address and 10-bit copy count
-Replay queue                32 entries
+Lookup queue                24 entries
+Hold store                  24 entries, blocked lookups
 DIMM queues                 8 entries each, writes and markers
 Write IDs                   256 a DIMM, 1,024 in all
 ID tables                   4 ``fakeram_256x64``, 64-bit entry
