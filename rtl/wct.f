@@ -18,6 +18,7 @@ rtl/wct_idtab.v
 rtl/wct_hazard_hash.v
 rtl/wct_hazard_bank.v
 rtl/wct_hazard_cam.v
+rtl/wct_replay_hold.v
 rtl/wct_replay.v
 rtl/wct_hazard.v
 rtl/wct_group_persist.v

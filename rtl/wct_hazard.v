@@ -57,6 +57,10 @@ module wct_hazard #(
 
     localparam BANKS = HAZARD_BANKS;
 
+    // The bank read index is five bits, so the queue holds at most 32.
+    localparam REPLAY_ENTRIES = 28;
+    localparam HOLD_ENTRIES   = 24;
+
     // Hash
     //
     // tag = addr[39:10], split into three 10-bit chunks t0 = tag[9:0],
@@ -458,7 +462,9 @@ module wct_hazard #(
 
     // Replay queue
     wct_replay #(
-        .HAZARD_BANKS (HAZARD_BANKS)
+        .HAZARD_BANKS (HAZARD_BANKS),
+        .ENTRIES      (REPLAY_ENTRIES),
+        .HOLD_ENTRIES (HOLD_ENTRIES)
     ) u_replay (
         .clk               (clk),
         .rst_n             (rst_n),

@@ -1,14 +1,17 @@
-// Lookup and replay queue of the hazard unit
+// Lookup queue and hold store of the hazard unit
 //
-// Every lookup holds one of 32 entries from the cycle after it arrives until
-// its result, and a blocked one keeps it until its release. A new lookup reads
-// its two banks straight from its slot register when they are free, and a
-// read that loses its bank takes one of two spare paths, one for each half of
-// the banks. Every removal is compared with every entry, and a match marks
-// the entry woken, so a blocked entry is looked up again through an idle slot
-// until it comes back clear and is released.
+// A lookup holds a queue entry from the cycle after it arrives until its
+// answer, reading its two banks from its slot register or, after a conflict,
+// through one of two spare read paths. A blocked lookup then moves to the
+// hold store, which compares every removal with it, and each wake-up sends it
+// back through an idle slot into a queue entry for a re-lookup until it comes
+// back clear and is released. While the store is full a blocked lookup stays
+// in its queue entry and is looked up again in place.
 module wct_replay #(
-    parameter HAZARD_BANKS = 8
+    parameter HAZARD_BANKS = 8,
+    parameter ENTRIES      = 28,
+    parameter INDEX_BITS   = 5,
+    parameter HOLD_ENTRIES = 24
 ) (
     input  wire                       clk,
     input  wire                       rst_n,
@@ -36,13 +39,13 @@ module wct_replay #(
     input  wire [HAZARD_BANKS-1:0]    busy_next,
     output wire [HAZARD_BANKS-1:0]    read_valid,
     output wire [HAZARD_BANKS*7-1:0]  read_set,
-    output wire [HAZARD_BANKS*5-1:0]  read_index,
+    output wire [HAZARD_BANKS*INDEX_BITS-1:0] read_index,
     output wire [HAZARD_BANKS-1:0]    read_choice,
     output wire [HAZARD_BANKS*30-1:0] read_tag,
     output wire [HAZARD_BANKS-1:0]    read_want,
 
     input  wire [HAZARD_BANKS-1:0]    result_valid,
-    input  wire [HAZARD_BANKS*5-1:0]  result_index,
+    input  wire [HAZARD_BANKS*INDEX_BITS-1:0] result_index,
     input  wire [HAZARD_BANKS-1:0]    result_choice,
     input  wire [HAZARD_BANKS*2-1:0]  result_hit,
 
@@ -72,9 +75,10 @@ module wct_replay #(
     output reg                        lk1_room
 );
 
-    localparam ENTRIES = 32;
-    localparam BANKS   = HAZARD_BANKS;
-    localparam PATHS   = 2;
+    localparam BANKS      = HAZARD_BANKS;
+    localparam PATHS      = 2;
+    localparam COUNT_BITS = $clog2(ENTRIES + 1);
+    localparam HOLD_BITS  = $clog2(HOLD_ENTRIES);
     localparam [3:0] BANK_COUNT = HAZARD_BANKS[3:0];
 
     localparam [2:0] FREE    = 3'd0;
@@ -105,14 +109,14 @@ module wct_replay #(
         end
     endfunction
 
-    function [4:0] encode;
+    function [INDEX_BITS-1:0] encode;
         input [ENTRIES-1:0] onehot;
         integer i;
         begin
-            encode = 5'd0;
+            encode = {INDEX_BITS{1'b0}};
             for (i = 0; i < ENTRIES; i = i + 1) begin
                 if (onehot[i]) begin
-                    encode = encode | i[4:0];
+                    encode = encode | i[INDEX_BITS-1:0];
                 end
             end
         end
@@ -128,13 +132,13 @@ module wct_replay #(
         end
     endfunction
 
-    function [5:0] population;
+    function [COUNT_BITS-1:0] population;
         input [ENTRIES-1:0] bits;
         integer i;
         begin
-            population = 6'd0;
+            population = {COUNT_BITS{1'b0}};
             for (i = 0; i < ENTRIES; i = i + 1) begin
-                population = population + {5'd0, bits[i]};
+                population = population + {{(COUNT_BITS-1){1'b0}}, bits[i]};
             end
         end
     endfunction
@@ -175,11 +179,15 @@ module wct_replay #(
     wire [ENTRIES-1:0]    done_first;
     wire [ENTRIES-1:0]    on_time;
     wire [ENTRIES-1:0]    done_again;
+    wire [ENTRIES-1:0]    blocked;
     wire [ENTRIES-1:0]    blocked_woken;
+    wire [ENTRIES-1:0]    woken_any;
+    wire [ENTRIES-1:0]    for_hold;
     wire [ENTRIES-1:0]    on_port1;
     wire [ENTRIES-1:0]    blocking;
     wire [ENTRIES*40-1:0] entry_addr;
     wire [ENTRIES*6-1:0]  entry_tag;
+    wire [ENTRIES*HOLD_BITS-1:0] entry_link;
     wire [ENTRIES*8-1:0]  want_low;
     wire [ENTRIES*8-1:0]  want_high;
     wire [ENTRIES*10-1:0] key_low;
@@ -191,19 +199,32 @@ module wct_replay #(
     wire [ENTRIES-1:0] new0;
     wire [ENTRIES-1:0] new1;
     reg  [ENTRIES-1:0] stage_entry;
+    reg                stage_held;
+    reg                stage_main;
+    reg  [5:0]         stage_tag;
+    reg                stage_port;
+    reg  [HOLD_BITS-1:0] stage_index;
+    wire               stage_next;
+    wire               stage_next_main;
+    wire [11:0]        start_tag;
+    wire [1:0]         start_port;
     wire               stage_take;
     wire [ENTRIES-1:0] again;
+    wire [1:0]         slot_start;
+    wire [1:0]         slot_hold;
 
     assign lowest_free  = is_free & (~is_free + {{(ENTRIES-1){1'b0}}, 1'b1});
     assign highest_free = reverse(reverse(is_free) & (~reverse(is_free) + {{(ENTRIES-1){1'b0}}, 1'b1}));
-    assign new0         = slot_new[0] ? lowest_free : {ENTRIES{1'b0}};
-    assign new1         = slot_new[1] ? highest_free : {ENTRIES{1'b0}};
     assign stage_take   = |slot_again;
-    assign again        = stage_take ? stage_entry : {ENTRIES{1'b0}};
+    assign slot_hold    = stage_main ? 2'b00 : slot_again;
+    assign slot_start   = slot_new | slot_hold;
+    assign new0         = slot_start[0] ? lowest_free : {ENTRIES{1'b0}};
+    assign new1         = slot_start[1] ? highest_free : {ENTRIES{1'b0}};
+    assign again        = (stage_take && stage_main) ? stage_entry : {ENTRIES{1'b0}};
 
     // Slot entries of the last cycle
     // slot_live is kept in its own flops, equal to the OR of the slot's
-    // entry, so that the slot reads do not wait for a 32-input OR.
+    // entry, so that the slot reads do not wait for a wide OR.
     reg  [ENTRIES-1:0] slot_entry0;
     reg  [ENTRIES-1:0] slot_entry1;
     reg  [1:0]         slot_live;
@@ -218,10 +239,10 @@ module wct_replay #(
             slot_entry1 <= {ENTRIES{1'b0}};
             slot_live   <= 2'b00;
         end else begin
-            slot_entry0  <= new0 | (slot_again[0] ? stage_entry : {ENTRIES{1'b0}});
-            slot_entry1  <= new1 | (slot_again[1] ? stage_entry : {ENTRIES{1'b0}});
-            slot_live[0] <= (slot_new[0] && any_free) || slot_again[0];
-            slot_live[1] <= (slot_new[1] && any_free) || slot_again[1];
+            slot_entry0  <= new0 | (slot_again[0] ? again : {ENTRIES{1'b0}});
+            slot_entry1  <= new1 | (slot_again[1] ? again : {ENTRIES{1'b0}});
+            slot_live[0] <= (slot_start[0] && any_free) || (slot_again[0] && stage_main);
+            slot_live[1] <= (slot_start[1] && any_free) || (slot_again[1] && stage_main);
         end
     end
 
@@ -230,7 +251,7 @@ module wct_replay #(
     // Slot reads
     wire [2:0]  slot_bank  [0:1][0:1];
     wire [6:0]  slot_set   [0:1][0:1];
-    wire [4:0]  slot_index [0:1];
+    wire [INDEX_BITS-1:0] slot_index [0:1];
     wire [1:0]  slot_sent [0:1];
     wire [BANKS*2-1:0] slot0_read;
     wire [BANKS*2-1:0] slot1_read;
@@ -279,7 +300,7 @@ module wct_replay #(
     wire [PATHS-1:0]   path_valid;
     wire [9:0]         path_key    [0:PATHS-1];
     wire [29:0]        path_tag    [0:PATHS-1];
-    wire [4:0]         path_index  [0:PATHS-1];
+    wire [INDEX_BITS-1:0] path_index [0:PATHS-1];
     wire [PATHS-1:0]   path_choice;
     wire [PATHS-1:0]   path_go;
     reg  [ENTRIES-1:0] path_above  [0:PATHS-1];
@@ -379,7 +400,7 @@ module wct_replay #(
                                           slot1_go ? slot_set[1][slot1_high] : path_key[G][6:0];
             assign read_tag[30*b +: 30] = slot0_go ? posted_tag[29:0] :
                                           slot1_go ? posted_tag[59:30] : path_tag[G];
-            assign read_index[5*b +: 5] = slot0_go ? slot_index[0] :
+            assign read_index[INDEX_BITS*b +: INDEX_BITS] = slot0_go ? slot_index[0] :
                                           slot1_go ? slot_index[1] : path_index[G];
             assign read_choice[b]       = slot0_go ? slot0_high :
                                           slot1_go ? slot1_high : path_choice[G];
@@ -458,22 +479,35 @@ module wct_replay #(
 
     generate
         for (b = 0; b < BANKS; b = b + 1) begin : g_result
-            assign result_for[b] = result_valid[b] ? ({{(ENTRIES-1){1'b0}}, 1'b1} << result_index[5*b +: 5]) : {ENTRIES{1'b0}};
+            assign result_for[b] = result_valid[b] ? ({{(ENTRIES-1){1'b0}}, 1'b1} << result_index[INDEX_BITS*b +: INDEX_BITS]) : {ENTRIES{1'b0}};
         end
     endgenerate
 
     // Output picks
     reg  [ENTRIES-1:0] above_rsp0;
     reg  [ENTRIES-1:0] above_rsp1;
-    reg  [ENTRIES-1:0] above_release;
+    reg  [ENTRIES-1:0] above_finish;
     reg  [ENTRIES-1:0] above_stage;
+    reg  [ENTRIES-1:0] above_move;
+    reg                stage_turn;
     wire [ENTRIES-1:0] pick_rsp0;
     wire [ENTRIES-1:0] pick_rsp1;
-    wire [ENTRIES-1:0] pick_release;
+    wire [ENTRIES-1:0] pick_finish;
     wire [ENTRIES-1:0] pick_stage;
+    wire [ENTRIES-1:0] pick_move;
     wire               stage_open;
+    wire               stage_from_main;
+    wire               stage_from_hold;
+    wire               hold_room;
+    wire               hold_want;
 
-    assign stage_open = !stage_valid || stage_take;
+    // A blocked entry moves to the hold store when it has room and is
+    // staged in place only while the store is full, so the two picks never
+    // take the same entry. The stage alternates between the store and the
+    // queue when both have a woken lookup.
+    assign stage_open      = !stage_held || stage_take;
+    assign stage_from_main = stage_open && (|blocked_woken) && !hold_room && (!hold_want || stage_turn);
+    assign stage_from_hold = stage_open && hold_want && !stage_from_main;
 
     // A lookup that met no bank conflict finishes at a fixed time, and at
     // most one a port does so in a cycle, so we answer it first to keep its
@@ -485,8 +519,9 @@ module wct_replay #(
     assign prompt1      = done_first & on_time & on_port1;
     assign pick_rsp0    = (|prompt0) ? pick(prompt0, {ENTRIES{1'b0}}) : pick(done_first & ~on_port1, above_rsp0);
     assign pick_rsp1    = (|prompt1) ? pick(prompt1, {ENTRIES{1'b0}}) : pick(done_first & on_port1, above_rsp1);
-    assign pick_release = pick(done_again & ~blocking, above_release);
-    assign pick_stage   = stage_open ? pick(blocked_woken, above_stage) : {ENTRIES{1'b0}};
+    assign pick_finish  = pick(done_again, above_finish);
+    assign pick_stage   = stage_from_main ? pick(blocked_woken, above_stage) : {ENTRIES{1'b0}};
+    assign pick_move    = hold_room ? pick(blocked, above_move) : {ENTRIES{1'b0}};
 
     // Entries
     genvar e;
@@ -496,6 +531,8 @@ module wct_replay #(
             reg         woken;
             reg         port;
             reg  [5:0]  tag;
+            reg         held;
+            reg  [HOLD_BITS-1:0] link;
             reg  [39:0] addr;
             reg  [2:0]  bank0;
             reg  [6:0]  set0;
@@ -510,6 +547,7 @@ module wct_replay #(
 
             wire [2:0]  bank1;
             wire        start_new;
+            wire        start_hold;
             wire        start_again;
             wire        start;
             wire        start_slot;
@@ -528,9 +566,10 @@ module wct_replay #(
             integer     i;
 
             assign bank1       = partner(bank0);
-            assign start_new   = new0[e] || new1[e];
+            assign start_hold  = (new0[e] && slot_hold[0]) || (new1[e] && slot_hold[1]);
+            assign start_new   = (new0[e] || new1[e]) && !start_hold;
             assign start_again = again[e];
-            assign start       = start_new || start_again;
+            assign start       = start_new || start_hold || start_again;
             assign start_slot  = new1[e] || (start_again && slot_again[1]);
             assign cam_result  = (slot_entry0[e] && cam_hit[0]) || (slot_entry1[e] && cam_hit[1]);
             assign live        = (state == LOOKUP) || (state == AGAIN);
@@ -624,7 +663,7 @@ module wct_replay #(
                         end
                     end
 
-                    if (start_new) begin
+                    if (start_new || start_hold) begin
                         woken <= 1'b0;
                     end else if (pick_stage[e]) begin
                         woken <= woken_now;
@@ -636,6 +675,8 @@ module wct_replay #(
                         FREE: begin
                             if (start_new) begin
                                 state <= LOOKUP;
+                            end else if (start_hold) begin
+                                state <= AGAIN;
                             end
                         end
                         LOOKUP: begin
@@ -644,7 +685,9 @@ module wct_replay #(
                             end
                         end
                         BLOCKED: begin
-                            if (pick_stage[e]) begin
+                            if (pick_move[e]) begin
+                                state <= FREE;
+                            end else if (pick_stage[e]) begin
                                 state <= STAGED;
                             end
                         end
@@ -654,10 +697,8 @@ module wct_replay #(
                             end
                         end
                         AGAIN: begin
-                            if ((waiting == 2'b00) && block) begin
-                                state <= BLOCKED;
-                            end else if (pick_release[e]) begin
-                                state <= FREE;
+                            if (pick_finish[e]) begin
+                                state <= (block && !held) ? BLOCKED : FREE;
                             end
                         end
                         default: begin
@@ -668,9 +709,11 @@ module wct_replay #(
             end
 
             always @(posedge clk) begin
-                if (start_new) begin
-                    port  <= start_slot;
-                    tag   <= slot_tag[6*start_slot +: 6];
+                if (start_new || start_hold) begin
+                    port  <= start_port[start_slot];
+                    tag   <= start_tag[6*start_slot +: 6];
+                    held  <= start_hold;
+                    link  <= stage_index;
                     addr  <= slot_addr[40*start_slot +: 40];
                     bank0 <= slot_bank0[3*start_slot +: 3];
                     set0  <= slot_set0[7*start_slot +: 7];
@@ -682,7 +725,10 @@ module wct_replay #(
             assign done_first[e]    = (state == LOOKUP) && (waiting == 2'b00);
             assign done_again[e]    = (state == AGAIN) && (waiting == 2'b00);
             assign on_time[e]       = direct;
+            assign blocked[e]       = (state == BLOCKED);
             assign blocked_woken[e] = (state == BLOCKED) && woken;
+            assign woken_any[e]     = woken || woken_now;
+            assign for_hold[e]      = held;
             assign on_port1[e]      = port;
             assign blocking[e]      = block;
 
@@ -693,6 +739,7 @@ module wct_replay #(
 
             assign entry_addr[40*e +: 40] = addr;
             assign entry_tag[6*e +: 6]    = tag;
+            assign entry_link[HOLD_BITS*e +: HOLD_BITS] = link;
         end
     endgenerate
 
@@ -714,21 +761,34 @@ module wct_replay #(
     reg  [5:0]  rsp1_tag;
     reg  [5:0]  release_tag;
     reg         release_port;
-    reg  [39:0] staged_addr;
+    reg  [HOLD_BITS-1:0] finish_link;
+    reg  [39:0] chosen_addr;
+    reg  [5:0]  chosen_tag;
+    reg         chosen_port;
+    wire [ENTRIES-1:0] chosen;
     integer     n;
+
+    // The move and the stage pick never both choose, so they share one select.
+    assign chosen = pick_move | pick_stage;
 
     always @(*) begin
         rsp0_tag     = 6'd0;
         rsp1_tag     = 6'd0;
         release_tag  = 6'd0;
         release_port = 1'b0;
-        staged_addr  = 40'd0;
+        finish_link  = {HOLD_BITS{1'b0}};
+        chosen_addr  = 40'd0;
+        chosen_tag   = 6'd0;
+        chosen_port  = 1'b0;
         for (n = 0; n < ENTRIES; n = n + 1) begin
             rsp0_tag     = rsp0_tag | ({6{pick_rsp0[n]}} & entry_tag[6*n +: 6]);
             rsp1_tag     = rsp1_tag | ({6{pick_rsp1[n]}} & entry_tag[6*n +: 6]);
-            release_tag  = release_tag | ({6{pick_release[n]}} & entry_tag[6*n +: 6]);
-            release_port = release_port | (pick_release[n] & on_port1[n]);
-            staged_addr  = staged_addr | ({40{pick_stage[n]}} & entry_addr[40*n +: 40]);
+            release_tag  = release_tag | ({6{pick_finish[n]}} & entry_tag[6*n +: 6]);
+            release_port = release_port | (pick_finish[n] & on_port1[n]);
+            finish_link  = finish_link | ({HOLD_BITS{pick_finish[n]}} & entry_link[HOLD_BITS*n +: HOLD_BITS]);
+            chosen_addr  = chosen_addr | ({40{chosen[n]}} & entry_addr[40*n +: 40]);
+            chosen_tag   = chosen_tag | ({6{chosen[n]}} & entry_tag[6*n +: 6]);
+            chosen_port  = chosen_port | (chosen[n] & on_port1[n]);
         end
     end
 
@@ -746,8 +806,9 @@ module wct_replay #(
             rel_tag       <= 6'd0;
             above_rsp0    <= {ENTRIES{1'b0}};
             above_rsp1    <= {ENTRIES{1'b0}};
-            above_release <= {ENTRIES{1'b0}};
+            above_finish  <= {ENTRIES{1'b0}};
             above_stage   <= {ENTRIES{1'b0}};
+            above_move    <= {ENTRIES{1'b0}};
         end else begin
             lk0_rsp_valid <= |pick_rsp0;
             lk0_rsp_tag   <= rsp0_tag;
@@ -755,7 +816,7 @@ module wct_replay #(
             lk1_rsp_valid <= |pick_rsp1;
             lk1_rsp_tag   <= rsp1_tag;
             lk1_rsp_block <= |(pick_rsp1 & blocking);
-            rel_valid     <= |pick_release;
+            rel_valid     <= |(pick_finish & ~blocking);
             rel_port      <= release_port;
             rel_tag       <= release_tag;
             if (|pick_rsp0) begin
@@ -764,8 +825,11 @@ module wct_replay #(
             if (|pick_rsp1) begin
                 above_rsp1 <= above_of(pick_rsp1);
             end
-            if (|pick_release) begin
-                above_release <= above_of(pick_release);
+            if (|pick_finish) begin
+                above_finish <= above_of(pick_finish);
+            end
+            if (|pick_move) begin
+                above_move <= above_of(pick_move);
             end
             if (|pick_stage) begin
                 above_stage <= above_of(pick_stage);
@@ -773,49 +837,113 @@ module wct_replay #(
         end
     end
 
+    // Hold store
+    wire [39:0]          hold_addr;
+    wire [5:0]           hold_tag;
+    wire                 hold_port;
+    wire [HOLD_BITS-1:0] hold_index;
+
+    wct_replay_hold #(
+        .ENTRIES    (HOLD_ENTRIES),
+        .INDEX_BITS (HOLD_BITS)
+    ) u_hold (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .take_valid    (|pick_move),
+        .take_addr     (chosen_addr),
+        .take_tag      (chosen_tag),
+        .take_port     (chosen_port),
+        .take_woken    (|(pick_move & woken_any)),
+        .room          (hold_room),
+        .remove0_valid (remove0_valid),
+        .remove0_addr  (remove0_addr),
+        .remove0_mask  (remove0_mask),
+        .remove1_valid (remove1_valid),
+        .remove1_addr  (remove1_addr),
+        .remove1_mask  (remove1_mask),
+        .want          (hold_want),
+        .pick_addr     (hold_addr),
+        .pick_tag      (hold_tag),
+        .pick_port     (hold_port),
+        .pick_index    (hold_index),
+        .grant         (stage_from_hold),
+        .finish_valid  (|(pick_finish & for_hold)),
+        .finish_index  (finish_link),
+        .finish_block  (|(pick_finish & blocking))
+    );
+
+    // Stage register
     always @(posedge clk) begin
         if (!rst_n) begin
-            stage_valid <= 1'b0;
+            stage_held  <= 1'b0;
+            stage_main  <= 1'b0;
+            stage_turn  <= 1'b0;
             stage_entry <= {ENTRIES{1'b0}};
-        end else if (stage_open) begin
-            stage_valid <= |pick_stage;
-            stage_entry <= pick_stage;
+        end else begin
+            if (stage_open) begin
+                stage_held  <= stage_from_main || stage_from_hold;
+                stage_main  <= stage_from_main;
+                stage_entry <= pick_stage;
+            end
+            if (stage_from_main) begin
+                stage_turn <= 1'b0;
+            end else if (stage_from_hold) begin
+                stage_turn <= 1'b1;
+            end
         end
     end
 
     always @(posedge clk) begin
         if (stage_open) begin
-            stage_addr <= staged_addr;
+            stage_addr  <= stage_from_main ? chosen_addr : hold_addr;
+            stage_tag   <= hold_tag;
+            stage_port  <= hold_port;
+            stage_index <= hold_index;
         end
     end
 
+    assign stage_next      = stage_open ? (stage_from_main || stage_from_hold) : stage_held;
+    assign stage_next_main = stage_open ? stage_from_main : stage_main;
+    assign start_tag   = {slot_hold[1] ? stage_tag : slot_tag[11:6], slot_hold[0] ? stage_tag : slot_tag[5:0]};
+    assign start_port  = {slot_hold[1] ? stage_port : 1'b1, slot_hold[0] && stage_port};
+
     // We keep six entries free for three cycles of lookups on both ports,
-    // which the scheduler may already have let through.
-    reg  [1:0] stage_wait;
-    wire [5:0] free_count;
-    wire [5:0] new_count;
-    wire       room;
+    // which the scheduler may already have let through, and one more so that
+    // lookups blocked in place while the store is full never take every entry
+    // from the re-lookups out of the store.
+    wire [COUNT_BITS-1:0] free_count;
+    wire [COUNT_BITS-1:0] new_count;
+    wire                  room;
 
     assign free_count = population(is_free);
-    assign new_count  = {5'd0, slot_new[0]} + {5'd0, slot_new[1]};
-    assign room       = enable && (free_count >= new_count + 6'd6);
+    assign new_count  = {{(COUNT_BITS-1){1'b0}}, slot_start[0]} + {{(COUNT_BITS-1){1'b0}}, slot_start[1]};
+    assign room       = enable && (free_count >= new_count + 7);
+
+    // A re-lookup that has waited eight cycles for an idle slot drops port 1
+    // for one cycle, which leaves a slot idle three cycles later. With both
+    // ports offering every cycle this repeats every eight cycles, so the
+    // re-lookup cannot wait forever. At 75% offers on each port a re-lookup
+    // sees no idle slot for eight cycles once in a hundred.
+    reg  [2:0] stage_wait;
+    wire       stage_waiting;
+    wire       stage_late;
+
+    assign stage_waiting = stage_held && !stage_take;
+    assign stage_late    = stage_waiting && (stage_wait == 3'd7);
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            stage_wait <= 2'd0;
+            stage_wait <= 3'd0;
             lk0_room   <= 1'b0;
             lk1_room   <= 1'b0;
+            stage_valid <= 1'b0;
         end else begin
-            if (stage_valid && !stage_take) begin
-                if (stage_wait != 2'd3) begin
-                    stage_wait <= stage_wait + 2'd1;
-                end
-            end else begin
-                stage_wait <= 2'd0;
-            end
-            lk0_room <= room;
-            // A re-lookup that finds no idle slot closes port 1 until one opens.
-            lk1_room <= room && (stage_wait < 2'd2);
+            // A re-lookup out of the store takes a queue entry, so it goes
+            // out only while one is sure to be free.
+            stage_valid <= stage_next && (stage_next_main || (free_count > new_count));
+            stage_wait <= stage_waiting ? stage_wait + 3'd1 : 3'd0;
+            lk0_room   <= room;
+            lk1_room   <= room && !stage_late;
         end
     end
 
