@@ -254,7 +254,7 @@ stage register takes them in turn. Until this change a blocked lookup
 always kept its queue entry for the whole write round trip, which closed
 the lookup ports at 2% blocked lookups (section Throughput).
 
-The queue has 24 entries and the store 24. A lookup port is ready while
+The queue has 28 entries and the store 24. A lookup port is ready while
 the free queue entries are at least the lookups arriving in the cycle plus
 seven. Six of them cover three cycles of lookups on both ports that the
 scheduler may already have let through. The seventh keeps lookups blocked
@@ -375,10 +375,24 @@ Lookup queue
 Without blocked lookups the queue holds only lookups between their
 transfer and their answer, and re-lookups. A conflict-free lookup keeps
 its entry for five cycles, so 1.5 lookups a cycle keep 7.5 entries busy
-and both ports in every cycle keep 10 busy. The room rule keeps seven
-entries and the two arriving lookups free. With 24 entries 15 are left for
-lookups in flight, twice the conflict-free need at the sustained rate,
-which covers the lookups that wait for a bank behind inserts.
+and both ports in every cycle keep 10 busy. Lookups that wait for a bank
+behind inserts stay longer, and they set the size. The room rule keeps
+seven entries and the arriving lookups free, so a queue of n entries
+closes the ports when more than n - 9 are in use and two lookups arrive.
+We counted the entries in use in every cycle of the workload on 40 seeds
+(``make bench-seeds`` on a build with a 28-entry queue and a count added
+to the replay unit). Cycles with fewer than seven in use, mostly the drain
+after the window, are left out:
+
+=================  =======  ======  ======  ======  ======  =====  =====
+Entries in use     7 to 9   10, 11  12, 13  14, 15  16, 17  18     19+
+Cycles             135,947  44,741  6,298   523     35      1      0
+=================  =======  ======  ======  ======  ======  =====  =====
+
+A 24-entry queue closes from 16 in use, which these runs reached in 36
+cycles, and a build with 24 entries left one of the 40 seeds two lookups
+short (1,499.5 a kcycle). With 28 entries the ports close from 20 in
+use, which no cycle reached, so we use 28.
 
 Re-lookup slots
 ~~~~~~~~~~~~~~~
@@ -1081,7 +1095,7 @@ Structure                   Size
 Hazard banks                8 ``fakeregfile_128x64`` (6 to 8 by
                             ``HAZARD_BANKS``), 128 sets of two 32-bit ways
 Overflow CAM                96 entries, line address and 10-bit copy count
-Lookup queue                24 entries
+Lookup queue                28 entries
 Hold store                  24 entries, blocked lookups
 DIMM queues                 8 entries each, writes and markers
 Write IDs                   256 a DIMM, 1,024 in all
