@@ -338,12 +338,11 @@ A blocked lookup is held from its answer until its write is removed, which
 is at most one write round trip from transfer to removal. The DIMM answers
 within 420 ns, or 357 cycles, and the grant and response paths add some
 twenty more, so we size for a round trip of W = 380 cycles. The workload
-runs over 100 seeds (``scripts/bench_seeds.sh`` with 100 seeds, before
-this change) kept 342 writes in flight on average at one write a cycle,
-which by Little's law is a mean round trip of 342 cycles, inside that
-figure. We size for a fraction p = 2% of lookups that hit a write in
-flight. The same runs answered 14,223 of 719,382 lookups ``block``
-(1.98%).
+runs over 100 seeds (``scripts/bench_seeds.sh`` with 100 seeds) kept 342
+writes in flight on average at one write a cycle, which by Little's law
+is a mean round trip of 342 cycles, inside that figure. We size for a
+fraction p = 2% of lookups that hit a write in flight. The same runs
+answered 14,279 of 719,800 lookups ``block`` (1.98%).
 
 By Little's law the store holds on average
 
