@@ -59,7 +59,7 @@ module wct_hazard #(
 
     // The bank read index is five bits, so the queue holds at most 32.
     localparam REPLAY_ENTRIES = 28;
-    localparam HOLD_ENTRIES   = 24;
+    localparam HOLD_ENTRIES   = 16;
 
     // Hash
     //

@@ -11,7 +11,7 @@ module wct_replay #(
     parameter HAZARD_BANKS = 8,
     parameter ENTRIES      = 28,
     parameter INDEX_BITS   = 5,
-    parameter HOLD_ENTRIES = 24
+    parameter HOLD_ENTRIES = 16
 ) (
     input  wire                       clk,
     input  wire                       rst_n,
@@ -919,12 +919,41 @@ module wct_replay #(
     assign new_count  = {{(COUNT_BITS-1){1'b0}}, slot_start[0]} + {{(COUNT_BITS-1){1'b0}}, slot_start[1]};
     assign room       = enable && (free_count >= new_count + 7);
 
+    // An answer that met a bank conflict loses its port to every prompt
+    // answer, and a port that takes a conflict-free lookup in every cycle
+    // would hold it forever. After sixteen such cycles the port drops its
+    // ready for one cycle, which leaves a cycle without a prompt answer five
+    // cycles later.
+    wire [1:0] answer_late;
+    wire [1:0] answer_drop;
+    reg  [3:0] answer_wait [0:1];
+
+    assign answer_late[0] = (|prompt0) && (|(done_first & ~on_time & ~on_port1));
+    assign answer_late[1] = (|prompt1) && (|(done_first & ~on_time & on_port1));
+
+    genvar r;
+    generate
+        for (r = 0; r < 2; r = r + 1) begin : g_answer_wait
+            assign answer_drop[r] = answer_late[r] && (answer_wait[r] == 4'd15);
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    answer_wait[r] <= 4'd0;
+                end else begin
+                    answer_wait[r] <= answer_late[r] ? answer_wait[r] + 4'd1 : 4'd0;
+                end
+            end
+        end
+    endgenerate
+
     // A re-lookup that has waited eight cycles for an idle slot drops port 1
-    // for one cycle, which leaves a slot idle three cycles later. With both
-    // ports offering every cycle this repeats every eight cycles, so the
-    // re-lookup cannot wait forever. At 75% offers on each port a re-lookup
-    // sees no idle slot for eight cycles once in a hundred.
+    // for one cycle, which leaves a slot idle three cycles later. At 75%
+    // offers on each port a re-lookup sees no idle slot for eight cycles once
+    // in a hundred. Once a drop was needed, the re-lookups queued right
+    // behind drop the port in their first waiting cycle, so a backlog behind
+    // two busy ports drains at one re-lookup in four cycles.
     reg  [2:0] stage_wait;
+    reg        stage_behind;
     wire       stage_waiting;
     wire       stage_late;
 
@@ -933,17 +962,25 @@ module wct_replay #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            stage_wait <= 3'd0;
-            lk0_room   <= 1'b0;
-            lk1_room   <= 1'b0;
-            stage_valid <= 1'b0;
+            stage_wait   <= 3'd0;
+            stage_behind <= 1'b0;
+            lk0_room     <= 1'b0;
+            lk1_room     <= 1'b0;
+            stage_valid  <= 1'b0;
         end else begin
             // A re-lookup out of the store takes a queue entry, so it goes
             // out only while one is sure to be free.
-            stage_valid <= stage_next && (stage_next_main || (free_count > new_count));
-            stage_wait <= stage_waiting ? stage_wait + 3'd1 : 3'd0;
-            lk0_room   <= room;
-            lk1_room   <= room && !stage_late;
+            stage_valid  <= stage_next && (stage_next_main || (free_count > new_count));
+            stage_behind <= stage_next && (stage_behind || stage_late);
+            if (stage_waiting) begin
+                stage_wait <= stage_wait + 3'd1;
+            end else if (stage_next && stage_behind) begin
+                stage_wait <= 3'd7;
+            end else begin
+                stage_wait <= 3'd0;
+            end
+            lk0_room <= room && !answer_drop[0];
+            lk1_room <= room && !stage_late && !answer_drop[1];
         end
     end
 

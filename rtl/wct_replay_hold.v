@@ -5,7 +5,7 @@
 // in a queue entry that reports back by index: block returns it to waiting,
 // clear frees it.
 module wct_replay_hold #(
-    parameter ENTRIES    = 24,
+    parameter ENTRIES    = 16,
     parameter INDEX_BITS = $clog2(ENTRIES)
 ) (
     input  wire                  clk,
