@@ -254,7 +254,7 @@ stage register takes them in turn. Until this change a blocked lookup
 always kept its queue entry for the whole write round trip, which closed
 the lookup ports at 2% blocked lookups (section Throughput).
 
-The queue has 28 entries and the store 24. A lookup port is ready while
+The queue has 28 entries and the store 16. A lookup port is ready while
 the free queue entries are at least the lookups arriving in the cycle plus
 seven. Six of them cover three cycles of lookups on both ports that the
 scheduler may already have let through. The seventh keeps lookups blocked
@@ -264,10 +264,11 @@ is above the lookups arriving in that cycle.
 
 A re-lookup takes slot 0 when port 0 is idle and slot 1 when only port 1
 is idle. One that has waited eight cycles drops the ready of port 1 for one
-cycle, which leaves a slot idle three cycles later. While both ports offer
-in every cycle the drop repeats every eight cycles, so a re-lookup always
-gets a slot within eleven cycles. The bound and its odds are derived in
-section Throughput.
+cycle, which leaves a slot idle three cycles later, and each re-lookup
+queued right behind it drops port 1 in its first waiting cycle. An answer
+after a bank conflict that has lost its port to prompt answers for sixteen
+cycles drops that port's ready for one cycle. The bounds and their odds
+are derived in section Throughput.
 
 A bank read that loses its bank to an insert or to a newer lookup's read
 waits in its queue entry. Each half of the banks has one spare read path,
@@ -344,29 +345,38 @@ is a mean round trip of 342 cycles, inside that figure. We size for a
 fraction p = 2% of lookups that hit a write in flight. The same runs
 answered 14,279 of 719,800 lookups ``block`` (1.98%).
 
-By Little's law the store holds on average
+By Little's law the block holds on average
 
    L = 1.5 x p x W = 1.5 x 0.02 x 380 = 11.4 blocked lookups.
 
 Each lookup hits a write on its own, so blocked lookups arrive close to a
 Poisson stream, and the number held at once is close to Poisson with mean
-11.4. A blocked lookup finds a store of n entries full with the
-probability that n or more are held:
+11.4 (standard deviation 3.4). Blocked lookups wait in the hold store, and
+those that find it full stay in their queue entries (section Replay). The
+queue has about ten entries to spare beyond the lookups in flight (see
+below), so the ports close only when more than the store size plus ten
+are held. The table gives the share of blocked lookups that find a store
+of n entries full (n or more held) and the share that meet closed ports
+(n + 10 or more held):
 
-===============  ==========================================
-Store entries    Blocked lookups that find it full
-===============  ==========================================
-16               11.5%
-20               1.3%
-24               0.075% (about 1 in 1,300)
-===============  ==========================================
+===============  ===================  ====================
+Store entries    Find the store full  Meet closed ports
+===============  ===================  ====================
+12               47%                  0.34%
+16               11.5%                0.014%
+20               1.3%                 0.0003%
+24               0.075%               below 0.00001%
+===============  ===================  ====================
 
-We use 24 entries. A blocked lookup that finds the store full is not
-lost. It stays in its queue entry (section Replay) and moves over when the
-store has room, so the tail costs queue room for a while rather than a
-closed port. Note that W is the longest wait. A lookup of a line written
-a while ago waits only for the rest of the round trip, so the store is
-usually emptier than the table assumes.
+We use 16 entries, the mean plus 1.4 standard deviations, and leave the
+tail to the queue, whose entries cost about three times as much area as a
+store entry. A blocked lookup in the queue moves to the store as soon as
+an entry there is free. W is also the longest wait. The workload's
+lookups pick among the last 256 lines written, so they wait for the rest
+of a round trip, about 342 - 128 = 214 cycles, and hold 6.4 on average.
+The 100 seeds above, on a build with counts added to the replay unit,
+filled the 16-entry store in 1,423 cycles on 27 seeds, and no port
+closed for room or for a re-lookup.
 
 Lookup queue
 ~~~~~~~~~~~~
@@ -378,17 +388,17 @@ and both ports in every cycle keep 10 busy. Lookups that wait for a bank
 behind inserts stay longer, and they set the size. The room rule keeps
 seven entries and the arriving lookups free, so a queue of n entries
 closes the ports when more than n - 9 are in use and two lookups arrive.
-We counted the entries in use in every cycle of the workload on 40 seeds
-(``make bench-seeds`` on a build with a 28-entry queue and a count added
-to the replay unit). Cycles with fewer than seven in use, mostly the drain
+We counted the entries in use in every cycle of the workload on the 40
+seeds of ``make bench-seeds``, on a build with a count added to the
+replay unit. Cycles with fewer than seven in use, mostly the drain
 after the window, are left out:
 
 =================  =======  ======  ======  ======  ======  =====  =====
 Entries in use     7 to 9   10, 11  12, 13  14, 15  16, 17  18     19+
-Cycles             135,947  44,741  6,298   523     35      1      0
+Cycles             135,858  44,791  6,302   533     37      1      0
 =================  =======  ======  ======  ======  ======  =====  =====
 
-A 24-entry queue closes from 16 in use, which these runs reached in 36
+A 24-entry queue closes from 16 in use, which these runs reached in 38
 cycles, and a build with 24 entries left one of the 40 seeds two lookups
 short (1,499.5 a kcycle). With 28 entries the ports close from 20 in
 use, which no cycle reached, so we use 28.
@@ -418,13 +428,36 @@ one cycle. About one re-lookup in a hundred does so, and with one
 re-lookup for each blocked lookup (0.03 a cycle) that is one dropped cycle
 in about 3,300, each costing at most one offer of port 1. The drop is still
 needed, because a scheduler that offers on both ports in every cycle never
-leaves a slot idle. It then repeats every eight cycles, and the re-lookup
-goes within eleven cycles, eight of waiting and three from the ready
-register to the slot. A longer bound would add to the release latency of
-every blocked read that meets busy ports, and a shorter one drops ready
-far more often. The earlier rule closed port 1 after two cycles and kept
-it closed until a slot was idle, which at 75% offers hits 32% of
-re-lookups.
+leaves a slot idle. The re-lookup then goes within eleven cycles, eight of
+waiting and three from the ready register to the slot. A longer bound
+would add to the release latency of every blocked read that meets busy
+ports, and a shorter one drops ready far more often. The earlier rule
+closed port 1 after two cycles and kept it closed until a slot was idle,
+which at 75% offers hits 32% of re-lookups.
+
+One removal often wakes several lookups of one line. Behind ports that
+offer in every cycle, eleven cycles a re-lookup would serve only 0.09
+re-lookups a cycle, so once a drop has been needed each re-lookup queued
+right behind drops port 1 in its first waiting cycle, and the backlog
+drains at one re-lookup in four cycles. Under random offers such a
+backlog is rare, because it needs a first re-lookup that waited eight
+cycles.
+
+The answers need the same care. A lookup that met a bank conflict is
+answered only in a cycle without a prompt answer on its port, since the
+prompt answers keep the six-cycle bound. A port that takes a conflict-free
+lookup in every cycle would never leave such a cycle. An answer that has
+lost its port for sixteen cycles in a row therefore drops that port's
+ready for one cycle, which leaves a cycle without a prompt answer five
+cycles later. Under random offers a conflict-free lookup arrives on a
+given port in about half of the cycles, so this happens to about one late
+answer in 65,000 (0.5^16).
+
+The saturation bench (``tests/replay/run.sh``) drives the hazard unit
+with both ports offering in every cycle, 16 writes in flight and 2% to
+50% of the lookups aimed at them. Every answer and release came, the
+slowest answer 93 cycles after its offer and the slowest release 48
+cycles after its removal.
 
 Group table
 -----------
@@ -1095,7 +1128,7 @@ Hazard banks                8 ``fakeregfile_128x64`` (6 to 8 by
                             ``HAZARD_BANKS``), 128 sets of two 32-bit ways
 Overflow CAM                96 entries, line address and 10-bit copy count
 Lookup queue                28 entries
-Hold store                  24 entries, blocked lookups
+Hold store                  16 entries, blocked lookups
 DIMM queues                 8 entries each, writes and markers
 Write IDs                   256 a DIMM, 1,024 in all
 ID tables                   4 ``fakeram_256x64``, 64-bit entry
