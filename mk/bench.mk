@@ -27,7 +27,7 @@ BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j
 # The kit's clock gate model, read where it lies
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: bench bench-banks6 bench-seeds bench-reset-seeds reset-x
+.PHONY: bench bench-banks6 bench-seeds bench-reset-seeds reset-x replay-saturate
 
 $(BENCH_DIR)/banks8/V$(BENCH_TOP): $(BENCH_DEPS) rtl/wct.f $(BENCH_RTL)
 	@mkdir -p $(@D)
@@ -81,3 +81,7 @@ reset-x: tb/reset_x_tb.sv rtl/wct.f $(BENCH_RTL)
 		> $(BENCH_DIR)/reset_x.build.log 2>&1 || { grep -v 'sorry: ifnone' $(BENCH_DIR)/reset_x.build.log; exit 1; }
 	vvp -n $(BENCH_DIR)/reset_x.vvp > $(BENCH_DIR)/reset_x.log 2>&1; tail -3 $(BENCH_DIR)/reset_x.log
 	@grep -q '^RESET-X PASS' $(BENCH_DIR)/reset_x.log
+
+# The hazard unit alone with both lookup ports offering in every cycle
+replay-saturate: tests/replay/run.sh tests/replay/replay_saturate_tb.sv
+	tests/replay/run.sh $(BENCH_DIR)/replay_saturate
