@@ -250,9 +250,9 @@ again.
 While the store is full, a blocked lookup stays in its queue entry and is
 looked up again in place, and it moves to the store as soon as an entry
 there is free. When the store and the queue both have a woken lookup, the
-stage register takes them in turn. Until this change a blocked lookup
-always kept its queue entry for the whole write round trip, which closed
-the lookup ports at 2% blocked lookups (section Throughput).
+stage register takes them in turn. Earlier versions kept every blocked
+lookup in its queue entry for the whole write round trip, which closed the
+lookup ports at 2% blocked lookups (section Throughput).
 
 The queue has 28 entries and the store 16. A lookup port is ready while
 the free queue entries are at least the lookups arriving in the cycle plus
@@ -343,7 +343,7 @@ runs over 100 seeds (``scripts/bench_seeds.sh`` with 100 seeds) kept 342
 writes in flight on average at one write a cycle, which by Little's law
 is a mean round trip of 342 cycles, inside that figure. We size for a
 fraction p = 2% of lookups that hit a write in flight. The same runs
-answered 14,279 of 719,800 lookups ``block`` (1.98%).
+answered 14,294 of 719,800 lookups ``block`` (1.99%).
 
 By Little's law the block holds on average
 
