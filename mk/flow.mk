@@ -4,6 +4,13 @@
 # when the hash differs, so a fresh checkout or a touched file costs nothing.
 
 FLOW_DIR ?= build/wct
+
+# Thread count of every tool step, part of each stage's hash, because the
+# router's result depends on it. Release databases are built on 13, and
+# CI's flow through placement passes its own.
+WCT_THREADS ?= 13
+export WCT_THREADS
+
 FLOW_LOGS := $(FLOW_DIR)/logs
 FLOW_OPENROAD = WCT_BUILD=$(FLOW_DIR) openroad -no_init -no_splash -exit
 FLOW_YOSYS = WCT_BUILD=$(FLOW_DIR) WCT_FILE_LIST=$(FLOW_FILE_LIST) yosys
@@ -16,7 +23,7 @@ FLOW_RTL := $(FLOW_FILE_LIST) $(shell sed -e 's|//.*||' $(FLOW_FILE_LIST) 2>/dev
 # Hash of a stage's inputs, the platform and the tool versions
 define flow_hash
 	@mkdir -p $(FLOW_DIR) $(FLOW_LOGS)
-	@{ echo "$(FLOW_HOME)"; $(if $(2),echo "$(2)";) $(FLOW_OPENROAD) -version 2>/dev/null | head -1; $(FLOW_YOSYS) -V; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo "$(FLOW_HOME)"; echo "threads $(WCT_THREADS)"; $(if $(2),echo "$(2)";) $(FLOW_OPENROAD) -version 2>/dev/null | head -1; $(FLOW_YOSYS) -V; sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
@@ -29,7 +36,7 @@ define flow_run
 	@$(1) > $(FLOW_LOGS)/$(2).log 2>&1 || { rm -f $@; tail -n 40 $(FLOW_LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place ci-checks ci-flow check-floorplan picture picture-final picture-congestion vt-share early cts global-route route finish eco vt-swap flow-clean FORCE
+.PHONY: synth area-units floorplan place ci-checks ci-flow check-floorplan picture picture-final picture-congestion picture-floorplan vt-share early cts global-route route finish eco vt-swap flow-clean FORCE
 FORCE:
 
 # Synthesis
@@ -39,6 +46,13 @@ $(FLOW_DIR)/1_synth.hash: $(FLOW_SYNTH_INPUTS) FORCE
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.hash
 	$(call flow_run,$(FLOW_YOSYS) -c flow/synth.tcl,1_synth)
 synth: $(FLOW_DIR)/1_synth.v
+
+# Area by unit, with the unit levels kept, beside the flat synthesis
+area-units: $(FLOW_DIR)/1_synth.v
+	$(call flow_run,$(FLOW_YOSYS) -c scripts/area_units.tcl,area_units)
+	@python3 scripts/area_units.py $(FLOW_DIR)/reports/area_units_all.json \
+		$(FLOW_DIR)/reports/area_units_flops.json $(FLOW_DIR)/reports/area_units_macros.json \
+		$(FLOW_DIR)/reports/synth_stat.txt $(FLOW_DIR)/reports/area_units.txt
 
 # Floorplan, macros, pins, taps and power grid
 FLOW_FLOORPLAN_INPUTS := $(FLOW_DIR)/1_synth.v constraints/func.sdc $(FLOW_SETUP) \
@@ -192,6 +206,26 @@ picture-final: $(FLOW_DIR)/6_final.odb
 # Wire demand of the global-route database as a heat map (RUDY)
 picture-congestion: $(FLOW_DIR)/5_1_2_grt.odb
 	$(call flow_run,QT_QPA_PLATFORM=offscreen WCT_PICTURE_STAGE=5_1_2_grt WCT_PICTURE_LAYERS="" WCT_PICTURE_HEATMAP="Estimated Congestion (RUDY)" $(FLOW_OPENROAD) flow/picture.tcl,picture_congestion)
+
+# Floorplan picture, macros labelled and cells coloured by unit
+# The database is read where it lies and never rebuilt, so that a release's
+# folder can be drawn without writing to it. Labels and highlights need the
+# GUI, which runs offscreen. openroad -gui exits with 0 whatever the script
+# returns, so the target judges the log and the new picture instead.
+PICTURE_FLOORPLAN_ODB ?= $(FLOW_DIR)/3_place.odb
+PICTURE_FLOORPLAN ?= $(FLOW_DIR)/reports/3_place_floorplan.png
+PICTURE_FLOORPLAN_LOG = $(basename $(PICTURE_FLOORPLAN)).log
+picture-floorplan:
+	@test -r $(PICTURE_FLOORPLAN_ODB) || { echo "picture-floorplan: cannot read $(PICTURE_FLOORPLAN_ODB)"; exit 1; }
+	@mkdir -p $(dir $(PICTURE_FLOORPLAN))
+	@rm -f $(PICTURE_FLOORPLAN)
+	@echo "flow: picture_floorplan"
+	@QT_QPA_PLATFORM=offscreen WCT_PICTURE_ODB=$(PICTURE_FLOORPLAN_ODB) WCT_PICTURE_OUTPUT=$(PICTURE_FLOORPLAN) \
+		timeout 1200 openroad -gui -no_init -no_splash -threads 2 flow/picture_floorplan.tcl \
+		> $(PICTURE_FLOORPLAN_LOG) 2>&1 || { tail -n 20 $(PICTURE_FLOORPLAN_LOG); exit 1; }
+	@! grep '^picture: FAIL' $(PICTURE_FLOORPLAN_LOG) || exit 1
+	@test -s $(PICTURE_FLOORPLAN) || { echo "picture-floorplan: no picture in $(PICTURE_FLOORPLAN)"; exit 1; }
+	@grep '^picture:' $(PICTURE_FLOORPLAN_LOG)
 
 # SLVT share of the newest placed or final database
 FLOW_VT_DB = $(lastword $(wildcard $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/6_final.odb))

@@ -7,7 +7,13 @@ in flight, and reports when a write group is flushed or persisted. The block
 is one flat level, `wct`, hardened on ASAP7 at 850 MHz with 14 SRAM macros,
 and is placed six times on the server chip.
 
-![wct routed, M2 to M7, run 030 (release 1.1)](runs/030-final.png)
+![wct placed, macros by unit and standard cells coloured by unit, run 030 (release 1.1)](runs/030-floorplan.png)
+
+The picture shows the placed database of run 030, drawn by `make
+picture-floorplan` (`flow/picture_floorplan.tcl`). The macros stand on the
+north and south edges in pairs mirrored about their pin channels. A cell
+without a hierarchical name is coloured by the nearest named cell on its
+nets. The routed layout is runs/030-final.png.
 
 **Release 1.1 is signed off.** It is commit e53620a, and its database is
 the final one of run 030, which gave SIGNOFF PASS (28 checks passed, none
@@ -149,7 +155,10 @@ all corners, every group), then the project's own scripts: `make measure`
 (skew among unscheduled sinks and insertion delay of every clock in the
 mode that uses it, planned offsets, hold-buffer area, SLVT share,
 utilization), `make scan-shift`, `make measure-selftest`, `make reset-x`
-and `make views-check`. With one flat level there is no flat-timing script
+and `make views-check`. Every tool step runs on 13 threads, which is how
+release databases are built, since the router's result depends on the
+count; the count is part of each stage's hash, and `WCT_THREADS` changes
+it for a run that is not a release. With one flat level there is no flat-timing script
 to write: sign-off times the whole design as it stands. The ECO stage
 repairs slew, setup and hold on the routed parasitics and routes again
 only the nets that it touched; every other wire stays (since commit
@@ -173,14 +182,16 @@ flavours, which keeps every wire.
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place` | one flow stage each, saved as a database in `build/wct` |
+| `make area-units` | standard-cell area by unit with the unit levels kept, beside the flat synthesis (`build/wct/reports/area_units.txt`; stops on a missing unit or an unreadable report) |
 | `make cts` | clock trees and macro taps (`4_1_cts`), scan reorder and hold repair (`4_cts`) |
 | `make global-route`, `route` | global routing with setup and hold repair (`5_1_grt`), detailed routing (`5_route`) |
 | `make eco`, `vt-swap`, `finish` | ECO on the routed database, routing the touched nets again (`5_2_eco`), threshold swaps for setup on its extracted wires (`5_3_vt`), fill, GDS, DEF, netlist and SPEF (`6_final`) |
 | `make picture`, `picture-final`, `picture-congestion` | layout pictures of the placed and final databases, and the wire-demand heat map of the global routes |
+| `make picture-floorplan` | the placed database with the macros labelled and the cells coloured by unit (`PICTURE_FLOORPLAN_ODB` and `PICTURE_FLOORPLAN` name the database and the picture) |
 | `make bench` | every bench run outside sign-off |
 | `make bench-banks6` | the bench at six hazard banks |
 | `make reset-x` | four-state reset simulation in Icarus |
-| `make model` | both Murphi protocol models (outside CI, about 3 minutes) |
+| `make model` | the Murphi message and pipeline models, the pipeline also with the hold store, and their seeded variants (outside CI, about 4 minutes on two threads) |
 | `make measure` | skew, insertion, offsets, hold-buffer area, SLVT share, utilization |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
 | `make drop-map` | static IR-drop map of both rails from the last sign-off's drop analysis (`scripts/drop_map.py`; stops on a missing file or an unparsed line) |
@@ -190,6 +201,7 @@ flavours, which keeps every wire.
 | `make replay-saturate` | the hazard unit alone with both lookup ports offering in every cycle, every answer and release held to its bound (`tests/replay/run.sh`) |
 | `make views` | GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF and the SDC of each mode, in `build/wct/handoff` |
 | `make views-check` | compares each Liberty view with the block's own timing at its corner |
+| `make view-margins` | the slack that each Liberty view gives away against the block's sign-off timing, and the hold margin at the block's outputs, in `build/wct/handoff/margins` |
 | `make skew-plan SKEW_PLAN_RUN=NNN` | writes the achieved columns of the clock plan (`doc/skew_plan.rst`) from the measure results |
 
 A stage is rebuilt when the content of its inputs changes, not their dates.
