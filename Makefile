@@ -10,6 +10,7 @@ include mk/bench.mk
 include mk/model.mk
 include mk/measure.mk
 include mk/views.mk
+include mk/lookup.mk
 
 .PHONY: ci ci-parts function-signoff signoff full-signoff
 
