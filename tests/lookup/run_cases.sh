@@ -37,7 +37,7 @@ for name in $cases; do
     if [ ! -s "$log" ]; then
         verdict="FAIL no log"
     elif [ "$(grep -Evc "$known" "$log")" -gt 0 ]; then
-        verdict="FAIL unparsed line: $(grep -Ev -m1 "$known" "$log")"
+        verdict="FAIL unparsed line: $(grep -Ev -m1 "$known" "$log")$(grep -m1 '^ERROR' "$log" | sed 's/^/, after /' | cut -c1-160)"
     else
         last=$(grep -v '^- ' "$log" | tail -1)
         code=$(cat "$out/$name.rc" 2>/dev/null)

@@ -58,7 +58,7 @@ for seed in $(seq 1 "$seeds"); do
     fi
     unknown=$(grep -Evc "$known" "$log")
     if [ "$unknown" -gt 0 ]; then
-        echo "FAIL  seed $seed: $unknown unparsed lines, first: $(grep -Ev -m1 "$known" "$log")"
+        echo "FAIL  seed $seed: $unknown unparsed lines, first: $(grep -Ev -m1 "$known" "$log")$(grep -m1 '^ERROR' "$log" | sed 's/^/, after /' | cut -c1-160)"
         status=1
         failed=$((failed + 1))
         continue

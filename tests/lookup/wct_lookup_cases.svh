@@ -65,8 +65,8 @@
     u_dimm.present(dimm / 2, u_dimm.completion_word(id, 1), t);
   endtask
 
-  // Port 0 asks for 60 lines with writes in flight, more than any replay
-  // store of the plan can hold, while port 1 offers lookups on fresh lines.
+  // Port 0 asks for 60 lines with writes in flight, more reads than the
+  // replay store holds, while port 1 offers lookups on fresh lines.
   // Once the writes complete, every blocked read must be released and the
   // ports must take lookups as fast as before.
   task automatic test_replay_full();
@@ -174,7 +174,7 @@
             $sformatf("port %0d ready %0d cycles after the release, expected %0d to %0d", p,
                       first_ready[p] - release_cycle, SWEEP_CYCLES, SWEEP_DEADLINE));
       check($sformatf("core_reset_held_offer%0d", p), valid_at_first_ready[p],
-            $sformatf("port %0d %s an offer waiting at its first ready edge", p,
+            $sformatf("port %0d %0s an offer waiting at its first ready edge", p,
                       valid_at_first_ready[p] ? "had" : "did not have"));
     end
     check("core_reset_held", held_at_reset > 0,

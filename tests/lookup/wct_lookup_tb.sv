@@ -1,4 +1,4 @@
-// Lookup rate probe: random lookup offers held until they transfer, and directed lookup cases
+// Lookup rate probe with random offers held until they transfer, and directed lookup cases
 module wct_lookup_tb;
   import wct_ref_model_pkg::*;
 
@@ -323,6 +323,7 @@ module wct_lookup_tb;
     longint waiting[2];
     longint grants;
     longint blocks;
+    longint write_waiting;
     int     backlog[2];
   } snapshot_t;
 
@@ -335,6 +336,7 @@ module wct_lookup_tb;
       s.backlog[p] = u_sched.backlog(p);
     end
     s.grants = u_scoreboard.grant_events;
+    s.write_waiting = u_sched.write_waiting;
     s.blocks = model.blocks_total;
     return s;
   endfunction
@@ -380,6 +382,7 @@ module wct_lookup_tb;
       $display("FIGURE lookup%0d_not_ready_waiting %0d", p, last.waiting[p] - first.waiting[p]);
     end
     $display("FIGURE writes_per_kcycle %0.1f", writes);
+    $display("FIGURE write_not_ready_waiting %0d", last.write_waiting - first.write_waiting);
     $display("FIGURE blocks_in_window %0d", last.blocks - first.blocks);
     $display("FIGURE window_cycles %0d", window);
 
