@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Directed lookup cases, a line a case with its checks
 # usage: tests/lookup/run_cases.sh BINARY OUT_DIR "CASES" [JOBS] [PLUSARGS...]
+# A case given as name:binary runs on its own binary.
 
 set -u
 
@@ -20,17 +21,25 @@ fi
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.rc
 
+for entry in $cases; do
+    case $entry in
+        *:*) if [ ! -x "${entry#*:}" ]; then echo "FAIL  no binary at ${entry#*:}"; exit 1; fi ;;
+    esac
+done
+
 export binary out period_ns extra seed
 printf '%s\n' $cases | xargs -P "$jobs" -I{} sh -c \
-    '"$binary" +test={} +seed="$seed" +period_ns="$period_ns" $extra > "$out/{}.log" 2>&1;
-     echo $? > "$out/{}.rc"'
+    'name=${1%%:*}; run=$binary; case $1 in *:*) run=${1#*:} ;; esac;
+     "$run" +test="$name" +seed="$seed" +period_ns="$period_ns" $extra > "$out/$name.log" 2>&1;
+     echo $? > "$out/$name.rc"' sh {}
 
 known='^(lookup probe: |FIGURE [a-z0-9_]+ -?[0-9.]+$|CHECK [a-z0-9_]+ (pass|FAIL): |ERROR |TRACE |lookups [0-9]+ blocks |lookup latency max |errors [0-9]+$|BENCH (PASS|FAIL)$|- )'
 
 status=0
 failed=0
 count=0
-for name in $cases; do
+for entry in $cases; do
+    name=${entry%%:*}
     count=$((count + 1))
     log=$out/$name.log
     verdict=pass
@@ -53,7 +62,7 @@ for name in $cases; do
     case $verdict in
         FAIL*) status=1; failed=$((failed + 1)) ;;
     esac
-    printf '%-14s %s\n' "$name" "$verdict"
+    printf '%-22s %s\n' "$name" "$verdict"
 done
 
 if [ "$status" -ne 0 ]; then

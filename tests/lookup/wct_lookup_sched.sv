@@ -43,6 +43,7 @@ module wct_lookup_sched
   // port, after the offer before it has transferred.
   int          random_pending[2] = '{0, 0};
   logic [39:0] directed[2][$];
+  int          directed_tag[2][$];
   bit          offering[2] = '{0, 0};
   logic [39:0] offer_addr[2];
   int          offer_tag[2];
@@ -101,8 +102,20 @@ module wct_lookup_sched
   endfunction
 
   function automatic void push_lookup(int p, logic [39:0] addr);
+    push_lookup_tag(p, addr, -1);
+  endfunction
+
+  // A tag of -1 is drawn among the free ones when the offer reaches the port
+  function automatic void push_lookup_tag(int p, logic [39:0] addr, int tag);
     directed[p].push_back(addr);
+    directed_tag[p].push_back(tag);
     offered[p]++;
+  endfunction
+
+  // Flip both lookup valids and put them back, within the current cycle
+  function automatic void flip_valid(int p);
+    if (p == 0) sch_lk0_valid = !sch_lk0_valid;
+    else sch_lk1_valid = !sch_lk1_valid;
   endfunction
 
   function automatic void push_write(int dimm, logic [39:0] addr, int group);
@@ -217,14 +230,18 @@ module wct_lookup_sched
       end
       if (!offering[p] && (directed[p].size() > 0 || random_pending[p] > 0)) begin
         int tag;
-        tag = pick_tag(p);
+        if (directed[p].size() > 0 && directed_tag[p][0] >= 0)
+          tag = model.tag_free(p, directed_tag[p][0]) ? directed_tag[p][0] : -1;
+        else tag = pick_tag(p);
         if (tag < 0) begin
           tag_stalls[p]++;
         end else begin
           offering[p] = 1;
           offer_tag[p] = tag;
-          if (directed[p].size() > 0) offer_addr[p] = directed[p].pop_front();
-          else begin
+          if (directed[p].size() > 0) begin
+            offer_addr[p] = directed[p].pop_front();
+            void'(directed_tag[p].pop_front());
+          end else begin
             offer_addr[p] = pick_lookup_line();
             random_pending[p]--;
           end

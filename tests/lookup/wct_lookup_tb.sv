@@ -2,6 +2,8 @@
 module wct_lookup_tb;
   import wct_ref_model_pkg::*;
 
+  parameter int HAZARD_BANKS = 8;
+
   logic        core_clk;
   logic        core_rst_n;
   logic        dfi_clk;
@@ -71,7 +73,11 @@ module wct_lookup_tb;
     .ring_rst_n (ring_rst_n)
   );
 
+`ifdef WCT_BANKS_OVERRIDE
+  wct #(.HAZARD_BANKS(HAZARD_BANKS)) dut (.*);
+`else
   wct dut (.*);
+`endif
 
   wct_lookup_sched u_sched (
     .core_clk          (core_clk),
@@ -346,6 +352,7 @@ module wct_lookup_tb;
   endfunction
 
   `include "wct_lookup_cases.svh"
+  `include "wct_lookup_hold_cases.svh"
 
   // Random traffic at the set rates, measured over one window after the
   // warm-up
@@ -422,7 +429,7 @@ module wct_lookup_tb;
     if ($value$plusargs("min_capacity=%f", value)) min_capacity = value;
     if ($value$plusargs("capacity_cycles=%d", capacity_cycles)) ;
     void'($urandom(seed));
-    model.banks = 8;
+    model.banks = HAZARD_BANKS;
     model.test_name = test;
     #0;
     model.tcore = u_clocks.core_period;
@@ -435,6 +442,10 @@ module wct_lookup_tb;
       "core_reset":    watchdog_ns = 60000.0;
       "same_line":     watchdog_ns = 40000.0;
       "ports_closing": watchdog_ns = 40000.0;
+      "hold_double_relookup", "two_removals_sweep", "move_during_relookup", "two_releases_one_cycle",
+      "relookup_wait_bound", "alias_release_banks6", "alias_release_banks7", "both_ports_every_cycle",
+      "ready_from_registers", "port0_ready_rule":
+                       watchdog_ns = 200000.0;
       default: begin
         model.fail($sformatf("unknown test %s", test));
         model.finish();
@@ -459,6 +470,16 @@ module wct_lookup_tb;
           "core_reset":    test_core_reset();
           "same_line":     test_same_line();
           "ports_closing": test_ports_closing();
+          "hold_double_relookup":   test_hold_double_relookup();
+          "two_removals_sweep":     test_two_removals_sweep();
+          "move_during_relookup":   test_move_during_relookup();
+          "two_releases_one_cycle": test_two_releases_one_cycle();
+          "relookup_wait_bound":    test_relookup_wait_bound();
+          "alias_release_banks6":   test_alias_release(6);
+          "alias_release_banks7":   test_alias_release(7);
+          "both_ports_every_cycle": test_both_ports_every_cycle();
+          "ready_from_registers":   test_ready_from_registers();
+          "port0_ready_rule":       test_port0_ready_rule();
           default: ;
         endcase
         cycles(PIPE_CYCLES + 8);

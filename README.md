@@ -188,7 +188,7 @@ flavours, which keeps every wire.
 | `make bench-seeds` | the workload on 40 seeds, with the minimum and median of writes and lookups a kcycle |
 | `make bench-reset-seeds` | the reset test on 200 seeds; every seed must pass |
 | `make lookup-rate` | random lookup offers held until they transfer, on 20 seeds (`LOOKUP_SEEDS`), with the minimum and median of accepted and offered lookups, backlog, not-ready cycles and writes (`tests/lookup`) |
-| `make lookup-cases` | the directed lookup cases: a full replay store, a core reset in mid-traffic, back-to-back lookups on one line, both lookup ports closing at once |
+| `make lookup-cases` | the directed lookup cases: a full replay store, a core reset in mid-traffic, back-to-back lookups on one line, both lookup ports closing at once, and the hold-store cases of the lookup admission review (LA-1 to LA-10), two of them on 6- and 7-bank builds |
 | `make views` | GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF and the SDC of each mode, in `build/wct/handoff` |
 | `make views-check` | compares each Liberty view with the block's own timing at its corner |
 | `make skew-plan SKEW_PLAN_RUN=NNN` | writes the achieved columns of the clock plan (`doc/skew_plan.rst`) from the measure results |
