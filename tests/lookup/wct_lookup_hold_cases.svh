@@ -62,6 +62,7 @@
   longint only1_last_start = -1000;
   int     only1_run_length = 0;
   longint first_long_run = -1;
+  longint first_close_run = -1;
 
   always @(posedge core_clk)
     if (ready_watch && core_rst_n && !u_scoreboard.sweep_wait) begin
@@ -72,7 +73,10 @@
         only1_low++;
         if (only1_run_length == 0) begin
           only1_runs++;
-          if (u_scoreboard.cycle - only1_last_start < 8) only1_close_runs++;
+          if (u_scoreboard.cycle - only1_last_start < 8) begin
+            only1_close_runs++;
+            if (first_close_run < 0) first_close_run = u_scoreboard.cycle;
+          end
           only1_last_start = u_scoreboard.cycle;
         end
         only1_run_length++;
@@ -95,6 +99,7 @@
     only1_run_length = 0;
     only1_last_start = -1000;
     first_long_run = -1;
+    first_close_run = -1;
   endfunction
 
   // Bank of choice 0 at 8 banks
@@ -517,8 +522,8 @@
     check("relookup_one_released", release_count[0][11] == 1,
           $sformatf("released %0d times", release_count[0][11]));
     check("relookup_one_port1", low_cycles[1] == 1 && only1_runs == 1,
-          $sformatf("port 1 low in %0d cycles (%0d runs) between the completion and the release",
-                    low_cycles[1], only1_runs));
+          $sformatf("port 1 low in %0d cycles (%0d runs) between the completion at cycle %0d and the release at %0d",
+                    low_cycles[1], only1_runs, at, release_at[0][11]));
     check("relookup_one_port0", low_cycles[0] == 0,
           $sformatf("port 0 low in %0d cycles", low_cycles[0]));
     u_sched.lookup_percent[0] = 0;
@@ -564,8 +569,8 @@
     check("relookup_24_released", released == 24 && repeated == 0,
           $sformatf("%0d of 24 released, %0d more than once", released, repeated));
     check("relookup_24_port1", only1_long_runs == 0 && only1_close_runs == 0 && only1_runs <= 24,
-          $sformatf("%0d drops of port 1, %0d longer than a cycle (first at %0d), %0d less than 8 cycles after the one before",
-                    only1_runs, only1_long_runs, first_long_run, only1_close_runs));
+          $sformatf("%0d drops of port 1 after the completion at cycle %0d, %0d longer than a cycle (first at %0d), %0d less than 8 cycles after the one before (first at %0d)",
+                    only1_runs, at, only1_long_runs, first_long_run, only1_close_runs, first_close_run));
     check("relookup_24_port0", low_cycles[0] == 0, $sformatf("port 0 low in %0d cycles", low_cycles[0]));
     u_sched.lookup_percent[0] = 0;
     u_sched.lookup_percent[1] = 0;
@@ -712,9 +717,11 @@
         #0.02;
         if (sch_lk0_ready !== seen_ready[0] || sch_lk1_ready !== seen_ready[1]) begin
           probe_changes++;
-          if (first_change == "")
+          if (first_change == "") begin
             first_change = $sformatf("cycle %0d step %0d: ready %b%b before, %b%b after the flip",
                                      u_scoreboard.cycle, step, seen_ready[1], seen_ready[0], sch_lk1_ready, sch_lk0_ready);
+            check("ready_from_registers_first", 0, first_change);
+          end
         end
         case (step)
           0: u_sched.flip_valid(0);
@@ -851,7 +858,12 @@
         port1_run++;
         if (port1_run == 1) begin
           port1_drops++;
-          if (u_scoreboard.cycle - port1_last_drop < 8) port1_close++;
+          if (u_scoreboard.cycle - port1_last_drop < 8) begin
+            port1_close++;
+            if (port1_first == "")
+              port1_first = $sformatf("cycle %0d: port 1 not ready %0d cycles after its drop at %0d, with at most %0d queue entries taken",
+                                      u_scoreboard.cycle, u_scoreboard.cycle - port1_last_drop, port1_last_drop, most);
+          end
           if (held == 0) port1_unheld++;
           port1_last_drop = u_scoreboard.cycle;
         end else if (port1_run == 2) begin
