@@ -58,7 +58,7 @@ module wct_hazard #(
     localparam BANKS = HAZARD_BANKS;
 
     // The bank read index is five bits, so the queue holds at most 32.
-    localparam REPLAY_ENTRIES = 28;
+    localparam REPLAY_ENTRIES = 26;
     localparam HOLD_ENTRIES   = 16;
 
     // Hash
