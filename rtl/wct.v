@@ -345,6 +345,8 @@ module wct #(
         .grant_group       (grant_group),
         .grant_loc         (grant_loc),
         .idtab_room        (idtab_room),
+        .cmp0_valid        (rsp0_cmp_valid),
+        .cmp1_valid        (rsp1_cmp_valid),
         .cmp0_accept_valid (cmp0_accept_valid),
         .cmp0_accept_id    (cmp0_accept_id),
         .cmp1_accept_valid (cmp1_accept_valid),

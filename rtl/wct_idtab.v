@@ -19,6 +19,8 @@ module wct_idtab #(
     input  wire [11:0] grant_loc,
     output wire [3:0]  idtab_room,
 
+    input  wire        cmp0_valid,
+    input  wire        cmp1_valid,
     input  wire        cmp0_accept_valid,
     input  wire [9:0]  cmp0_accept_id,
     input  wire        cmp1_accept_valid,
@@ -64,6 +66,7 @@ module wct_idtab #(
     generate
         for (d = 0; d < 4; d = d + 1) begin : g_table
             wire        read;
+            wire        read_next;
             wire        push;
             wire        write;
             wire [7:0]  write_index;
@@ -71,6 +74,12 @@ module wct_idtab #(
 
             assign read = read_valid[d / 2] && read_id[d / 2][8] == (d % 2 == 1);
             assign push = grant_valid && grant_id[9:8] == d;
+
+            // A completion word of this table now decoded is the only source
+            // of next cycle's read. We take it before its checks, which keeps
+            // the ID-busy lookup out of the arbiter's cone, and at worst costs
+            // room for a word that is then not accepted.
+            assign read_next = (d < 2 ? cmp0_valid : cmp1_valid) && accept_id[d / 2][8] == (d % 2 == 1);
 
             wct_idtab_buffer #(
                 .DEPTH (BUFFER_DEPTH)
@@ -81,6 +90,7 @@ module wct_idtab #(
                 .grant_index  (grant_id[7:0]),
                 .grant_entry  ({grant_addr, grant_group, grant_loc}),
                 .read         (read),
+                .read_next    (read_next),
                 .write        (write),
                 .write_index  (write_index),
                 .write_entry  (write_entry),

@@ -3,8 +3,9 @@
 // A grant writes the macro in its own cycle when the port is free and the
 // buffer is empty, and otherwise waits here in order. The buffer writes its
 // oldest entry in every cycle without a completion read. Room is worked out
-// each cycle from the occupancy, the grant now arriving and the read now on
-// the port, so that the grant picked in this cycle always finds a place.
+// each cycle from the occupancy, the grant now arriving, the read now on the
+// port and the read that may come next, so that the grant picked in this
+// cycle always finds a place.
 module wct_idtab_buffer #(
     parameter DEPTH = 6
 ) (
@@ -15,6 +16,7 @@ module wct_idtab_buffer #(
     input  wire [7:0]  grant_index,
     input  wire [56:0] grant_entry,
     input  wire        read,
+    input  wire        read_next,
 
     output wire        write,
     output wire [7:0]  write_index,
@@ -50,10 +52,12 @@ module wct_idtab_buffer #(
     assign write_index = pop ? index[head] : grant_index;
     assign write_entry = pop ? entry[head] : grant_entry;
 
-    // Room for the grant picked now, which arrives next cycle. The buffer
-    // must hold at most DEPTH - 1 entries after this cycle, since the read
-    // of the next cycle is not known yet.
-    assign room = (!read && !grant) || (!full && !(read && grant && almost_full));
+    // Room for the grant picked now, which arrives next cycle. Without a read
+    // then, the grant is written directly or drains the oldest entry, so the
+    // occupancy cannot grow. With one, the buffer must hold at most DEPTH - 1
+    // entries after this cycle. read_next may be set for a word that does
+    // not read after all, which only costs room.
+    assign room = !read_next || (!read && !grant) || (!full && !(read && grant && almost_full));
 
     // Pointers and occupancy
     wire [POINTER:0] count_next = count + {{POINTER{1'b0}}, push} - {{POINTER{1'b0}}, pop};
