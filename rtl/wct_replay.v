@@ -5,9 +5,8 @@
 // through one of two spare read paths. A blocked lookup then moves to the
 // hold store, which compares every removal with it, and each wake-up sends it
 // back through an idle slot into a queue entry for a re-lookup until it comes
-// back clear and is released. While the store is full a blocked lookup waits
-// in its queue entry, still comparing removals, and moves with its woken bit
-// once a hold entry frees.
+// back clear and is released. While the store is full a blocked lookup stays
+// in its queue entry and is looked up again in place.
 module wct_replay #(
     parameter HAZARD_BANKS = 8,
     parameter ENTRIES      = 26,
@@ -82,10 +81,11 @@ module wct_replay #(
     localparam HOLD_BITS  = $clog2(HOLD_ENTRIES);
     localparam [3:0] BANK_COUNT = HAZARD_BANKS[3:0];
 
-    localparam [1:0] FREE    = 2'd0;
-    localparam [1:0] LOOKUP  = 2'd1;
-    localparam [1:0] BLOCKED = 2'd2;
-    localparam [1:0] AGAIN   = 2'd3;
+    localparam [2:0] FREE    = 3'd0;
+    localparam [2:0] LOOKUP  = 3'd1;
+    localparam [2:0] BLOCKED = 3'd2;
+    localparam [2:0] STAGED  = 3'd3;
+    localparam [2:0] AGAIN   = 3'd4;
 
     // Round-robin pick
     function [ENTRIES-1:0] pick;
@@ -180,7 +180,9 @@ module wct_replay #(
     wire [ENTRIES-1:0]    on_time;
     wire [ENTRIES-1:0]    done_again;
     wire [ENTRIES-1:0]    blocked;
+    wire [ENTRIES-1:0]    blocked_woken;
     wire [ENTRIES-1:0]    woken_any;
+    wire [ENTRIES-1:0]    for_hold;
     wire [ENTRIES-1:0]    on_port1;
     wire [ENTRIES-1:0]    blocking;
     wire [ENTRIES*40-1:0] entry_addr;
@@ -196,22 +198,29 @@ module wct_replay #(
     wire [ENTRIES-1:0] highest_free;
     wire [ENTRIES-1:0] new0;
     wire [ENTRIES-1:0] new1;
+    reg  [ENTRIES-1:0] stage_entry;
     reg                stage_held;
+    reg                stage_main;
     reg  [5:0]         stage_tag;
     reg                stage_port;
     reg  [HOLD_BITS-1:0] stage_index;
     wire               stage_next;
+    wire               stage_next_main;
     wire [11:0]        start_tag;
     wire [1:0]         start_port;
     wire               stage_take;
+    wire [ENTRIES-1:0] again;
     wire [1:0]         slot_start;
+    wire [1:0]         slot_hold;
 
     assign lowest_free  = is_free & (~is_free + {{(ENTRIES-1){1'b0}}, 1'b1});
     assign highest_free = reverse(reverse(is_free) & (~reverse(is_free) + {{(ENTRIES-1){1'b0}}, 1'b1}));
     assign stage_take   = |slot_again;
-    assign slot_start   = slot_new | slot_again;
+    assign slot_hold    = stage_main ? 2'b00 : slot_again;
+    assign slot_start   = slot_new | slot_hold;
     assign new0         = slot_start[0] ? lowest_free : {ENTRIES{1'b0}};
     assign new1         = slot_start[1] ? highest_free : {ENTRIES{1'b0}};
+    assign again        = (stage_take && stage_main) ? stage_entry : {ENTRIES{1'b0}};
 
     // Slot entries of the last cycle
     // slot_live is kept in its own flops, equal to the OR of the slot's
@@ -230,10 +239,10 @@ module wct_replay #(
             slot_entry1 <= {ENTRIES{1'b0}};
             slot_live   <= 2'b00;
         end else begin
-            slot_entry0  <= new0;
-            slot_entry1  <= new1;
-            slot_live[0] <= slot_start[0] && any_free;
-            slot_live[1] <= slot_start[1] && any_free;
+            slot_entry0  <= new0 | (slot_again[0] ? again : {ENTRIES{1'b0}});
+            slot_entry1  <= new1 | (slot_again[1] ? again : {ENTRIES{1'b0}});
+            slot_live[0] <= (slot_start[0] && any_free) || (slot_again[0] && stage_main);
+            slot_live[1] <= (slot_start[1] && any_free) || (slot_again[1] && stage_main);
         end
     end
 
@@ -478,19 +487,27 @@ module wct_replay #(
     reg  [ENTRIES-1:0] above_rsp0;
     reg  [ENTRIES-1:0] above_rsp1;
     reg  [ENTRIES-1:0] above_finish;
+    reg  [ENTRIES-1:0] above_stage;
     reg  [ENTRIES-1:0] above_move;
+    reg                stage_turn;
     wire [ENTRIES-1:0] pick_rsp0;
     wire [ENTRIES-1:0] pick_rsp1;
     wire [ENTRIES-1:0] pick_finish;
+    wire [ENTRIES-1:0] pick_stage;
     wire [ENTRIES-1:0] pick_move;
     wire               stage_open;
+    wire               stage_from_main;
     wire               stage_from_hold;
     wire               hold_room;
     wire               hold_want;
 
-    // Only the hold store offers re-lookups
+    // A blocked entry moves to the hold store when it has room and is
+    // staged in place only while the store is full, so the two picks never
+    // take the same entry. The stage alternates between the store and the
+    // queue when both have a woken lookup.
     assign stage_open      = !stage_held || stage_take;
-    assign stage_from_hold = stage_open && hold_want;
+    assign stage_from_main = stage_open && (|blocked_woken) && !hold_room && (!hold_want || stage_turn);
+    assign stage_from_hold = stage_open && hold_want && !stage_from_main;
 
     // A lookup that met no bank conflict finishes at a fixed time, and at
     // most one a port does so in a cycle, so we answer it first to keep its
@@ -503,16 +520,18 @@ module wct_replay #(
     assign pick_rsp0    = (|prompt0) ? pick(prompt0, {ENTRIES{1'b0}}) : pick(done_first & ~on_port1, above_rsp0);
     assign pick_rsp1    = (|prompt1) ? pick(prompt1, {ENTRIES{1'b0}}) : pick(done_first & on_port1, above_rsp1);
     assign pick_finish  = pick(done_again, above_finish);
+    assign pick_stage   = stage_from_main ? pick(blocked_woken, above_stage) : {ENTRIES{1'b0}};
     assign pick_move    = hold_room ? pick(blocked, above_move) : {ENTRIES{1'b0}};
 
     // Entries
     genvar e;
     generate
         for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
-            reg  [1:0]  state;
+            reg  [2:0]  state;
             reg         woken;
             reg         port;
             reg  [5:0]  tag;
+            reg         held;
             reg  [HOLD_BITS-1:0] link;
             reg  [39:0] addr;
             reg  [2:0]  bank0;
@@ -529,6 +548,7 @@ module wct_replay #(
             wire [2:0]  bank1;
             wire        start_new;
             wire        start_hold;
+            wire        start_again;
             wire        start;
             wire        start_slot;
             wire        cam_result;
@@ -546,10 +566,11 @@ module wct_replay #(
             integer     i;
 
             assign bank1       = partner(bank0);
-            assign start_hold  = (new0[e] && slot_again[0]) || (new1[e] && slot_again[1]);
+            assign start_hold  = (new0[e] && slot_hold[0]) || (new1[e] && slot_hold[1]);
             assign start_new   = (new0[e] || new1[e]) && !start_hold;
-            assign start       = start_new || start_hold;
-            assign start_slot  = new1[e];
+            assign start_again = again[e];
+            assign start       = start_new || start_hold || start_again;
+            assign start_slot  = new1[e] || (start_again && slot_again[1]);
             assign cam_result  = (slot_entry0[e] && cam_hit[0]) || (slot_entry1[e] && cam_hit[1]);
             assign live        = (state == LOOKUP) || (state == AGAIN);
 
@@ -642,8 +663,10 @@ module wct_replay #(
                         end
                     end
 
-                    if (start) begin
+                    if (start_new || start_hold) begin
                         woken <= 1'b0;
+                    end else if (pick_stage[e]) begin
+                        woken <= woken_now;
                     end else begin
                         woken <= woken || woken_now;
                     end
@@ -664,21 +687,32 @@ module wct_replay #(
                         BLOCKED: begin
                             if (pick_move[e]) begin
                                 state <= FREE;
+                            end else if (pick_stage[e]) begin
+                                state <= STAGED;
+                            end
+                        end
+                        STAGED: begin
+                            if (start_again) begin
+                                state <= AGAIN;
                             end
                         end
                         AGAIN: begin
                             if (pick_finish[e]) begin
-                                state <= FREE;
+                                state <= (block && !held) ? BLOCKED : FREE;
                             end
+                        end
+                        default: begin
+                            state <= FREE;
                         end
                     endcase
                 end
             end
 
             always @(posedge clk) begin
-                if (start) begin
+                if (start_new || start_hold) begin
                     port  <= start_port[start_slot];
                     tag   <= start_tag[6*start_slot +: 6];
+                    held  <= start_hold;
                     link  <= stage_index;
                     addr  <= slot_addr[40*start_slot +: 40];
                     bank0 <= slot_bank0[3*start_slot +: 3];
@@ -692,7 +726,9 @@ module wct_replay #(
             assign done_again[e]    = (state == AGAIN) && (waiting == 2'b00);
             assign on_time[e]       = direct;
             assign blocked[e]       = (state == BLOCKED);
+            assign blocked_woken[e] = (state == BLOCKED) && woken;
             assign woken_any[e]     = woken || woken_now;
+            assign for_hold[e]      = held;
             assign on_port1[e]      = port;
             assign blocking[e]      = block;
 
@@ -732,7 +768,8 @@ module wct_replay #(
     wire [ENTRIES-1:0] chosen;
     integer     n;
 
-    assign chosen = pick_move;
+    // The move and the stage pick never both choose, so they share one select.
+    assign chosen = pick_move | pick_stage;
 
     always @(*) begin
         rsp0_tag     = 6'd0;
@@ -770,6 +807,7 @@ module wct_replay #(
             above_rsp0    <= {ENTRIES{1'b0}};
             above_rsp1    <= {ENTRIES{1'b0}};
             above_finish  <= {ENTRIES{1'b0}};
+            above_stage   <= {ENTRIES{1'b0}};
             above_move    <= {ENTRIES{1'b0}};
         end else begin
             lk0_rsp_valid <= |pick_rsp0;
@@ -792,6 +830,9 @@ module wct_replay #(
             end
             if (|pick_move) begin
                 above_move <= above_of(pick_move);
+            end
+            if (|pick_stage) begin
+                above_stage <= above_of(pick_stage);
             end
         end
     end
@@ -826,7 +867,7 @@ module wct_replay #(
         .pick_port     (hold_port),
         .pick_index    (hold_index),
         .grant         (stage_from_hold),
-        .finish_valid  (|pick_finish),
+        .finish_valid  (|(pick_finish & for_hold)),
         .finish_index  (finish_link),
         .finish_block  (|(pick_finish & blocking))
     );
@@ -834,29 +875,42 @@ module wct_replay #(
     // Stage register
     always @(posedge clk) begin
         if (!rst_n) begin
-            stage_held <= 1'b0;
-        end else if (stage_open) begin
-            stage_held <= stage_from_hold;
+            stage_held  <= 1'b0;
+            stage_main  <= 1'b0;
+            stage_turn  <= 1'b0;
+            stage_entry <= {ENTRIES{1'b0}};
+        end else begin
+            if (stage_open) begin
+                stage_held  <= stage_from_main || stage_from_hold;
+                stage_main  <= stage_from_main;
+                stage_entry <= pick_stage;
+            end
+            if (stage_from_main) begin
+                stage_turn <= 1'b0;
+            end else if (stage_from_hold) begin
+                stage_turn <= 1'b1;
+            end
         end
     end
 
     always @(posedge clk) begin
         if (stage_open) begin
-            stage_addr  <= hold_addr;
+            stage_addr  <= stage_from_main ? chosen_addr : hold_addr;
             stage_tag   <= hold_tag;
             stage_port  <= hold_port;
             stage_index <= hold_index;
         end
     end
 
-    assign stage_next  = stage_open ? stage_from_hold : stage_held;
-    assign start_tag   = {slot_again[1] ? stage_tag : slot_tag[11:6], slot_again[0] ? stage_tag : slot_tag[5:0]};
-    assign start_port  = {slot_again[1] ? stage_port : 1'b1, slot_again[0] && stage_port};
+    assign stage_next      = stage_open ? (stage_from_main || stage_from_hold) : stage_held;
+    assign stage_next_main = stage_open ? stage_from_main : stage_main;
+    assign start_tag   = {slot_hold[1] ? stage_tag : slot_tag[11:6], slot_hold[0] ? stage_tag : slot_tag[5:0]};
+    assign start_port  = {slot_hold[1] ? stage_port : 1'b1, slot_hold[0] && stage_port};
 
     // We keep six entries free for three cycles of lookups on both ports,
     // which the scheduler may already have let through, and one more so that
-    // lookups waiting for a full store never take every entry from the
-    // re-lookups that would free it.
+    // lookups blocked in place while the store is full never take every entry
+    // from the re-lookups out of the store.
     wire [COUNT_BITS-1:0] free_count;
     wire [COUNT_BITS-1:0] new_count;
     wire                  room;
@@ -916,7 +970,7 @@ module wct_replay #(
         end else begin
             // A re-lookup out of the store takes a queue entry, so it goes
             // out only while one is sure to be free.
-            stage_valid  <= stage_next && (free_count > new_count);
+            stage_valid  <= stage_next && (stage_next_main || (free_count > new_count));
             stage_behind <= stage_next && (stage_behind || stage_late);
             if (stage_waiting) begin
                 stage_wait <= stage_wait + 3'd1;
