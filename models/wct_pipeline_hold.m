@@ -20,8 +20,10 @@
 -- answer at n + 2. A removal written at an edge wakes every entry that is
 -- live at that edge, one allocated there included. The move, the stage
 -- register and the slots work on the state before the edge, so a blocked
--- lookup moves at n + 3 at the earliest. A woken bit is cleared by the bank
--- read of its re-lookup.
+-- lookup moves at n + 3 at the earliest. The woken bit of a blocked entry,
+-- in the store or in place, is cleared when the stage register takes it,
+-- and a removal written on the same edge sets it again. A new lookup's
+-- queue entry starts with the bit clear at its bank read.
 
 const
   -- true: the move writes the hold entry with the woken bit as updated by
@@ -464,6 +466,8 @@ var
   free_count: QueueFill;
   arriving: 0 .. PORT_COUNT;
   sending: boolean;
+  loading: boolean;
+  load_store: boolean;
   sent: Operation;
   inputs: array [Port] of LineInput;
   w: Write;
@@ -524,6 +528,20 @@ begin
   for p: Port do
     if inputs[p] != LINE_COUNT then
       arriving := arriving + 1;
+    end;
+  end;
+
+  -- stage register, sent and loaded on the same edge at most; the take
+  -- clears the woken bit before this edge's removals are compared
+  sending := relookup_stage.valid & arriving < PORT_COUNT
+             & (relookup_stage.kind = QUEUE_RELOOKUP | free_count > arriving);
+  loading := (store_offer | queue_offer) & (!relookup_stage.valid | sending);
+  load_store := store_offer & (store_first | !queue_offer);
+  if loading then
+    if load_store then
+      hold[store_pick].woken := false;
+    else
+      queue[queue_pick].woken := false;
     end;
   end;
 
@@ -593,14 +611,12 @@ begin
         else
           queue[e].relookup := true;
           queue[e].hold := operation.hold;
-          hold[operation.hold].woken := false;
         end;
       end;
       if operation.kind = QUEUE_RELOOKUP then
         assert "re-lookup in place without its entry"
           queue[operation.entry].state = STAGED;
         queue[operation.entry].state := LOOKING;
-        queue[operation.entry].woken := false;
       end;
     end;
   end;
@@ -708,22 +724,18 @@ begin
   end;
 
   -- stage register to an idle slot
-  sending := false;
   ClearOperation(sent);
-  if relookup_stage.valid & arriving < PORT_COUNT then
-    if relookup_stage.kind = QUEUE_RELOOKUP | free_count > arriving then
-      sending := true;
-      sent := relookup_stage;
-      ClearOperation(relookup_stage);
-    end;
+  if sending then
+    sent := relookup_stage;
+    ClearOperation(relookup_stage);
   end;
 
   -- stage register load, store and queue in turn
-  if !relookup_stage.valid & (store_offer | queue_offer) then
+  if loading then
     if store_offer & queue_offer then
       cover "store and queue offer together" true;
     end;
-    if store_offer & (store_first | !queue_offer) then
+    if load_store then
       alias entry: hold[store_pick] do
         entry.state := RELOOKING;
         relookup_stage.valid := true;
