@@ -228,7 +228,11 @@ not been made.
        and 998.5 at the lowest. With six entries every seed gives
        1,000.0, but 17 seeds take fewer than 1,500 lookups a kcycle
        (1,494.0 at the lowest), because the lookup ports are not always
-       ready in the window. The row stays open until both goals hold on
+       ready in the window. With the hold store of the design plan
+       (section Replay) every seed of 40 and of 100 takes 1,500.0 lookups,
+       and the room rule counts the completion read of the next cycle, but
+       seed 34 still grants 999.8 writes, refused at six waiting entries
+       with a read coming. The row stays open until both goals hold on
        every seed
    * - C-2
      - Both channels complete lines that all sit in banks 0 and 4 at the

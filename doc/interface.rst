@@ -289,12 +289,43 @@ most six cycles after the transfer: a lookup that transfers at edge ``n``
 has ``rsp_valid`` high at edge ``n + 6`` or earlier. Results of one port
 may come out of transfer order. The scheduler must not reuse a tag on a
 port while the lookup with that tag has no result or is blocked and not yet
-released. Both ports have the same behaviour, and two lookups to one line
-in one cycle are answered independently.
+released. Two lookups to one line in one cycle are answered independently.
+
+A lookup ready is high in every cycle outside the reset and the sweep,
+except in the cases of the table below. Each of them is decided from
+registered state, so neither ready depends on ``sch_lk0_valid`` or
+``sch_lk1_valid`` in the same cycle, and an offer that meets a low ready
+can stay on the port and transfer when ready returns.
+
+.. list-table:: When a lookup ready falls
+   :header-rows: 1
+
+   * - Cause
+     - Ports
+     - Length
+   * - The tracker's lookup queue has fewer free entries than seven plus
+       the lookups already transferred that take an entry at the next
+       edge. This needs at least 18 of its 26 entries in use, by lookups waiting
+       for a bank or by blocked reads beyond the 16 that the tracker's
+       hold store keeps.
+     - both
+     - until entries free
+   * - A re-lookup of a woken blocked read has waited eight cycles for a
+       cycle with an idle lookup port, or waits right behind a re-lookup
+       that needed such a drop
+     - port 1
+     - one cycle, at least three ready cycles between two drops
+   * - An answer that met a bank conflict has lost its port to the
+       answers of conflict-free lookups for sixteen cycles in a row
+     - that port
+     - one cycle
 
 A blocked read is held by the tracker. Exactly one ``sch_rel_valid`` with
 the port and tag of the read follows every ``block``, once no write that
-blocked it remains in flight. While it holds a blocked read, the scheduler
+blocked it remains in flight. The release comes at least one cycle after
+its ``block`` answer, and at most one release comes in a cycle. Releases
+follow no order among reads, of one port or both, so a read blocked later
+or by another write can be released first. While it holds a blocked read, the scheduler
 must not send a write to that line. If it does, the release can also wait
 for that write.
 

@@ -30,7 +30,8 @@ Module            Instance        Contents
 ``wct_idtab``     ``u_idtab``     write-ID tables and their write buffers
 ``wct_hazard``    ``u_hazard``    hash, bank pipelines (``wct_hazard_bank``),
                                   overflow CAM, inserts in flight, result
-                                  merge, replay queue (``wct_replay``)
+                                  merge, lookup queue and hold store
+                                  (``wct_replay``, ``wct_replay_hold``)
 ``wct_group``     ``u_group``     write-group table, pending completion
                                   counts, flush and persist state, done queue
 ``wct_resp``      ``u_resp``      two response FIFOs and the decoder
@@ -69,8 +70,9 @@ different banks. Both sets are read, their four ways are compared with the
 line, and the CAM and the inserts still in flight are searched as well.
 The merged result is ``clear`` or ``block`` and leaves on the same port at
 most six cycles after the transfer when no bank conflict delays it. A
-blocked lookup is held in the replay queue until its line is clear, and is
-then released on ``sch_rel_*``.
+blocked lookup is held in the hold store until a removal of its line wakes
+it and a re-lookup finds the line clear, and is then released on
+``sch_rel_*``.
 
 A completion
 ~~~~~~~~~~~~
@@ -81,7 +83,7 @@ decoder splits the word into its completion, credit and acknowledgment
 fields and checks each one. An accepted completion frees its write ID in
 ``wct_issue`` and reads the ID table, which returns the line address,
 group and hazard location. The location goes to the hazard unit as a
-removal, which also wakes any replay entry that waits on that copy, and
+removal, which also wakes any blocked lookup that waits on that copy, and
 the group table adds one to its row's pending completion count.
 
 A flush or persist
@@ -208,7 +210,8 @@ insert and a whole write round trip for that way. With marks in every
 group the drain writes in every free cycle, and a lone removal on an idle
 port is written within 16 cycles. A lookup reads the map bits of its set
 together with the macro and treats a marked way as empty, because that
-removal has already been compared with the replay queue. Inserts keep
+removal has already been compared with the lookup queue and the hold
+store. Inserts keep
 their fixed place on the write port. While removals wait, their ways look
 taken to inserts, so a long backlog sends more copies to the CAM, whose
 room closes the write port as usual. No removal is lost, and ``ERROR`` bit
@@ -233,34 +236,72 @@ removal could pass a lookup that has read the bank but not yet entered the
 queue.
 
 A lookup answered ``block`` moves from the queue to the hold store, which
-keeps only its line address, port, tag and woken bit. The move takes one
-blocked entry a cycle, round robin, from the cycle after the answer, and
-the lowest free hold entry is written at the same edge. A removal that
-matches in the cycle of the move is carried over with the woken bit, so a
-wake-up is never lost between the two structures. A woken hold entry is
-offered to the stage register, and its re-lookup takes a queue entry
-again through an idle lookup slot. That queue entry carries the index of
-its hold entry. When the re-lookup comes back ``clear`` both are freed and
-the read is released on ``sch_rel_*``. When it comes back ``block`` only
-the queue entry is freed, and the hold entry waits for its next wake-up.
-The hold entry keeps comparing removals while its re-lookup runs, so a
-removal that arrives after the re-lookup has read its banks wakes it
-again.
+keeps its line address, port, tag, a woken bit and a busy bit. The move
+takes one blocked entry a cycle, round robin, from the cycle after the
+answer, and writes the lowest free hold entry at that edge. The hold
+entry's woken bit is written as the OR of the queue entry's bit and every
+removal compared at that edge, so a wake-up is never lost between the two
+structures. A woken hold entry that is not busy is offered to the stage
+register, and its re-lookup takes a queue entry again through an idle
+lookup slot. That queue entry carries the index of its hold entry and no
+woken bit of its own. When the re-lookup comes back ``clear`` both entries
+are freed and the read is released on ``sch_rel_*``. When it comes back
+``block`` only the queue entry is freed, and the hold entry waits again
+with whatever woken bit it gathered meanwhile. If that bit is set, the
+entry is offered again from the next cycle.
+
+The busy bit is set when the stage register takes the entry and cleared by
+the answer of its re-lookup, so a hold entry never has two re-lookups in
+flight. The take also clears the woken bit. The hold entry keeps comparing
+removals while its re-lookup runs, and a removal compared on any edge sets
+the bit even if the same edge clears it (the take, a ``block`` answer or
+the move). A removal that lands between the take and the re-lookup's bank
+read therefore costs at most one more re-lookup, and one after the read
+sends the entry round again. A queue entry's woken bit is cleared when it
+is allocated, which is the edge of its bank read at the earliest.
+
+Entries are never reused on the edge that frees them. The move, the stage
+register and the slots all work on the state from before the edge, so a
+hold entry freed by a ``clear`` takes a move one cycle later at the
+earliest, a queue entry freed by an answer or a move is allocated one
+cycle later, and an entry moved at an edge is offered from the next
+cycle. Two re-lookups can come back in one cycle. Their answers are
+taken one a cycle, round robin, and the other stays in its queue entry
+until a later cycle, so at most one release leaves in a cycle.
 
 While the store is full, a blocked lookup stays in its queue entry and is
-looked up again in place, and it moves to the store as soon as an entry
-there is free. When the store and the queue both have a woken lookup, the
-stage register takes them in turn. Earlier versions kept every blocked
+looked up again in place through the same stage register, and it moves to
+the store as soon as an entry there is free. Only a blocked entry that is
+neither staged nor being looked up again can move, so an entry never moves
+while its own re-lookup in place is pending, and its woken bit goes with
+it. The take by the stage register clears the queue entry's woken bit in
+the same way as a hold entry's. When the store and the queue both have a
+woken lookup, the stage register takes them in turn. A priority bit points
+to the side that was not served last and changes on every take.
+
+We tried to drop the re-lookup in place and let a blocked lookup that finds
+the store full simply wait in its queue entry for a hold entry. That saves
+125 um2 in the synthesis of the block (``make synth``), but the wait is then set by the writes of the reads
+already in the store, not by the lookup's own. The bench's random test,
+with about 64% of its lookups blocked (1,586 of 2,494 on seed 1), then
+released reads more than 300 cycles after their line settled (seeds 1 and
+2), so the re-lookup in place stays. Earlier versions kept every blocked
 lookup in its queue entry for the whole write round trip, which closed the
 lookup ports at 2% blocked lookups (section Throughput).
 
-The queue has 28 entries and the store 16. A lookup port is ready while
-the free queue entries are at least the lookups arriving in the cycle plus
-seven. Six of them cover three cycles of lookups on both ports that the
-scheduler may already have let through. The seventh keeps lookups blocked
-in place from taking every entry that the re-lookups out of the store
-need, and such a re-lookup is sent only while the registered free count
-is above the lookups arriving in that cycle.
+The queue has 26 entries and the store 16. A lookup port is ready while
+the free queue entries are at least seven plus the lookups arriving, that
+is, the lookups already transferred that take an entry at the next edge.
+The count and the readies are registers, so neither ready depends on the
+offers of the same cycle. Six of the seven cover three cycles of lookups on
+both ports that the scheduler may already have let through. The seventh
+keeps blocked lookups that wait for a full store from taking the last
+entry, which the re-lookups that free the store need. A re-lookup out of
+the store is sent only while the free count at the start of the cycle is
+above the lookups arriving in it, and one that is held back stays in the
+stage register. A re-lookup in place needs no new entry and is not held
+back. A re-lookup takes the first idle slot and is ordered ahead of a
+write transferred on the same edge, as a lookup is.
 
 A re-lookup takes slot 0 when port 0 is idle and slot 1 when only port 1
 is idle. One that has waited eight cycles drops the ready of port 1 for one
@@ -297,7 +338,7 @@ SS). A spare path picks one cycle ahead and only among live entries,
 while a fresh entry was free or staged in that cycle, so a fresh entry
 never has a read on a spare path and the bit now looks at the slot reads
 alone. Each slot's live bit is also kept in a flop of its own rather than
-taken as the OR of its 32 entry bits. Neither change is visible at the
+taken as the OR of its entry bits. Neither change is visible at the
 ports.
 
 Overflow CAM
@@ -335,48 +376,54 @@ sized here from the traffic, at 1.176 ns a cycle.
 Blocked lookups
 ~~~~~~~~~~~~~~~
 
-A blocked lookup is held from its answer until its write is removed, which
-is at most one write round trip from transfer to removal. The DIMM answers
-within 420 ns, or 357 cycles, and the grant and response paths add some
-twenty more, so we size for a round trip of W = 380 cycles. The workload
-runs over 100 seeds (``scripts/bench_seeds.sh`` with 100 seeds) kept 342
-writes in flight on average at one write a cycle, which by Little's law
-is a mean round trip of 342 cycles, inside that figure. We size for a
-fraction p = 2% of lookups that hit a write in flight. The same runs
-answered 14,294 of 719,800 lookups ``block`` (1.99%).
+A blocked lookup is held from its answer until its write is removed. For a
+write that is already granted that is the rest of a round trip. The DIMM
+answers within 420 ns, or 357 cycles, and the grant and response paths add
+some twenty more, so we take a typical round trip of W = 380 cycles. It is
+not a bound, because a write can wait in its DIMM queue before its grant
+(no credit, a disabled DIMM, a group behind a waiting PERSIST), and its
+lookups are held for that time as well. The workload runs over 100 seeds
+(``scripts/bench_seeds.sh`` with 100 seeds) kept 342 writes in flight on
+average at one write a cycle, which by Little's law is a mean round trip
+of 342 cycles. We size for a fraction p = 2% of lookups that hit a write
+in flight. The same runs answered 14,294 of 719,800 lookups ``block``
+(1.99%).
 
 By Little's law the block holds on average
 
    L = 1.5 x p x W = 1.5 x 0.02 x 380 = 11.4 blocked lookups.
 
-Each lookup hits a write on its own, so blocked lookups arrive close to a
-Poisson stream, and the number held at once is close to Poisson with mean
-11.4 (standard deviation 3.4). Blocked lookups wait in the hold store, and
-those that find it full stay in their queue entries (section Replay). The
-queue has about ten entries to spare beyond the lookups in flight (see
-below), so the ports close only when more than the store size plus ten
-are held. The table gives the share of blocked lookups that find a store
-of n entries full (n or more held) and the share that meet closed ports
-(n + 10 or more held):
+If each lookup hits a write on its own, the number held at once is close
+to Poisson with mean 11.4 (standard deviation 3.4). Blocked lookups wait in
+the hold store, and those that find it full wait in their queue entries
+(section Replay). The queue of 26 has about eight entries to spare beyond
+the lookups in flight (see below), so the ports close only when more than
+the store size plus eight are held. The table gives the share of blocked
+lookups that find a store of n entries full (n or more held) and the share
+that meet closed ports (n + 8 or more held). The last column is the full
+share when blocked lookups come in pairs with the same mean, as two reads
+of one freshly written line do:
 
-===============  ===================  ====================
-Store entries    Find the store full  Meet closed ports
-===============  ===================  ====================
-12               47%                  0.34%
-16               11.5%                0.014%
-20               1.3%                 0.0003%
-24               0.075%               below 0.00001%
-===============  ===================  ====================
+===============  ===================  ====================  ===============
+Store entries    Find the store full  Meet closed ports     Full, in pairs
+===============  ===================  ====================  ===============
+12               47%                  1.3%                  51%
+16               11.5%                0.075%                22%
+20               1.3%                 0.002%                6.5%
+24               0.075%               below 0.0001%         1.4%
+===============  ===================  ====================  ===============
 
-We use 16 entries, the mean plus 1.4 standard deviations, and leave the
-tail to the queue, whose entries cost about three times as much area as a
-store entry. A blocked lookup in the queue moves to the store as soon as
-an entry there is free. W is also the longest wait. The workload's
-lookups pick among the last 256 lines written, so they wait for the rest
-of a round trip, about 342 - 128 = 214 cycles, and hold 6.4 on average.
-The 100 seeds above, on a build with counts added to the replay unit,
-filled the 16-entry store in 1,423 cycles on 27 seeds, and no port
-closed for room or for a re-lookup.
+A queue entry costs about 82 um2 in synthesis and a hold entry about 25
+(``wct_replay`` alone through the flow's synthesis steps: 3,159 um2 at 26
+and 16 entries, 3,324 at 28 and 16, 3,109 at 26 and 14, 3,079 at 24 and
+20). The store therefore buys closed-port margin at under a third of the
+price of queue entries, but the queue also has to cover lookups that wait
+for banks, which the store does not help with. We use 16 entries, the mean
+plus 1.4 standard deviations, and leave the tail to the queue. The
+workload's lookups pick among the last 256 lines written, so they wait for
+the rest of a round trip, about 342 - 128 = 214 cycles, and hold 6.4 on
+average. The 100 seeds above, on a build with counts added to the replay
+unit, filled a 16-entry store in 1,423 cycles on 27 seeds.
 
 Lookup queue
 ~~~~~~~~~~~~
@@ -385,13 +432,14 @@ Without blocked lookups the queue holds only lookups between their
 transfer and their answer, and re-lookups. A conflict-free lookup keeps
 its entry for five cycles, so 1.5 lookups a cycle keep 7.5 entries busy
 and both ports in every cycle keep 10 busy. Lookups that wait for a bank
-behind inserts stay longer, and they set the size. The room rule keeps
-seven entries and the arriving lookups free, so a queue of n entries
-closes the ports when more than n - 9 are in use and two lookups arrive.
-We counted the entries in use in every cycle of the workload on the 40
-seeds of ``make bench-seeds``, on a build with a count added to the
-replay unit. Cycles with fewer than seven in use, mostly the drain
-after the window, are left out:
+behind inserts stay longer, and so do blocked lookups beyond the store.
+The room rule keeps seven entries and the arriving lookups free, so a
+queue of n entries closes the ports when more than n - 9 are in use and
+two lookups arrive. We counted the entries in use in every cycle of the
+workload on the 40 seeds of ``make bench-seeds``, on the first hold-store
+build (16 entries, with a count added to the replay unit), in which a
+blocked lookup beyond the store also kept its queue entry. Cycles with
+fewer than seven in use, mostly the drain after the window, are left out:
 
 =================  =======  ======  ======  ======  ======  =====  =====
 Entries in use     7 to 9   10, 11  12, 13  14, 15  16, 17  18     19+
@@ -400,19 +448,22 @@ Cycles             135,858  44,791  6,302   533     37      1      0
 
 A 24-entry queue closes from 16 in use, which these runs reached in 38
 cycles, and a build with 24 entries left one of the 40 seeds two lookups
-short (1,499.5 a kcycle). With 28 entries the ports close from 20 in
-use, which no cycle reached, so we use 28.
+short (1,499.5 a kcycle). With 26 entries the ports close from 18 in use
+with two lookups arriving, which one cycle of the 40 seeds reached, and we
+use 26. The 28 entries of the first hold-store build cost 165 um2 more and
+were never short of room.
 
 Re-lookup slots
 ~~~~~~~~~~~~~~~
 
 A re-lookup has no slot of its own. It waits in the stage register for a
 cycle in which a lookup port is idle, and a third slot would need a third
-CAM search port and a third set of bank reads. We model the scheduler as
-offering a lookup on each port independently with probability 0.75 in
-every cycle, which is the sustained rate. A cycle then has an idle slot
-with probability 1 - 0.75 x 0.75 = 0.4375, so a re-lookup waits 2.3 cycles
-on average, and it sees no idle slot for k cycles with odds 0.5625^k:
+CAM search port and a third set of bank reads. As an example we model the
+scheduler as offering a lookup on each port independently with
+probability 0.75 in every cycle, which is the sustained rate. A cycle then
+has an idle slot with probability 1 - 0.75 x 0.75 = 0.4375, and a
+re-lookup sees no idle slot for k cycles with odds 0.5625^k, so it waits
+1.3 cycles on average before the cycle in which it leaves:
 
 ==============  =====================================
 Wait (cycles)   Re-lookups that reach it
@@ -423,25 +474,31 @@ Wait (cycles)   Re-lookups that reach it
 12              0.10%
 ==============  =====================================
 
-A re-lookup that has waited eight cycles drops the ready of port 1 for
-one cycle. About one re-lookup in a hundred does so, and with one
-re-lookup for each blocked lookup (0.03 a cycle) that is one dropped cycle
-in about 3,300, each costing at most one offer of port 1. The drop is still
-needed, because a scheduler that offers on both ports in every cycle never
-leaves a slot idle. The re-lookup then goes within eleven cycles, eight of
-waiting and three from the ready register to the slot. A longer bound
-would add to the release latency of every blocked read that meets busy
-ports, and a shorter one drops ready far more often. The earlier rule
-closed port 1 after two cycles and kept it closed until a slot was idle,
-which at 75% offers hits 32% of re-lookups.
+A re-lookup that has waited eight cycles drops the ready of port 1 for one
+cycle. Counting from the edge that loads the stage register, the waiting
+cycles are 1 to 8, the replay unit's room register falls at the end of
+cycle 8, the port's ready register is low in cycle 10, and the slot of
+port 1 is idle in cycle 11, which the re-lookup takes. A re-lookup refused
+at that slot because the queue had no free entry counts again from zero
+and drops the port again eight cycles later. Whatever the offers, the
+drop costs at most one port-1 cycle for each re-lookup, and there is one
+re-lookup for each wake-up of a hold entry, that is, for each removal of
+a copy of its line and each extra one from a removal between the stage
+register's take and the bank read. Under the random offers above about
+one re-lookup in a hundred drops the port. With 0.03 re-lookups a cycle
+that is one dropped cycle in about 3,300, each costing at most one offer
+of port 1. A scheduler that offers on both ports in every cycle never
+leaves a slot idle, which is why the drop is needed at all. A shorter
+wait would drop ready far more often.
 
 One removal often wakes several lookups of one line. Behind ports that
 offer in every cycle, eleven cycles a re-lookup would serve only 0.09
 re-lookups a cycle, so once a drop has been needed each re-lookup queued
-right behind drops port 1 in its first waiting cycle, and the backlog
-drains at one re-lookup in four cycles. Under random offers such a
-backlog is rare, because it needs a first re-lookup that waited eight
-cycles.
+right behind drops port 1 in its first waiting cycle. Two drops are then
+four cycles apart (three ready cycles between them), and n woken entries
+are released within about 11 + 4 (n - 1) cycles of the stage register
+taking the first. Under random offers such a backlog is rare, because it
+needs a first re-lookup that waited eight cycles.
 
 The answers need the same care. A lookup that met a bank conflict is
 answered only in a cycle without a prompt answer on its port, since the
@@ -455,9 +512,10 @@ answer in 65,000 (0.5^16).
 
 The saturation bench (``tests/replay/run.sh``) drives the hazard unit
 with both ports offering in every cycle, 16 writes in flight and 2% to
-50% of the lookups aimed at them. Every answer and release came, the
-slowest answer 93 cycles after its offer and the slowest release 48
-cycles after its removal.
+50% of the lookups aimed at them. On the RTL with 26 queue and 16 hold
+entries all 15 runs of ``make replay-saturate`` passed, the slowest answer
+93 cycles after its offer and the slowest release 52 cycles after its
+removal.
 
 Group table
 -----------
@@ -552,14 +610,20 @@ occupancy grows by the number of its completion reads, and its channel can
 read it in every cycle. The arbiter must therefore see room, and the depth
 is set by the traffic.
 
-The arbiter picks in cycle ``t`` and the entry arrives in cycle ``t + 1``,
-whose read is not known yet. At the end of cycle ``t`` the buffer may
-therefore hold at most five entries, and room is worked out each cycle
-from registers as the occupancy plus the arriving grant less the entry
-written, against that limit. The first rule compared only the registered
-occupancy with three of four entries, so it kept a place for a grant in
-flight that might not exist and ignored the entry drained in the same
-cycle.
+The arbiter picks in cycle ``t`` and the entry arrives in cycle ``t + 1``.
+The read of cycle ``t + 1`` comes from a completion word that the response
+decoder holds in its output register in cycle ``t``, so the buffer knows
+whether such a read can come. Room is worked out each cycle from registers
+as the occupancy plus the arriving grant less the entry written. Without a
+completion word for the table, the grant of cycle ``t + 1`` is written
+directly or drains the oldest entry, so the occupancy cannot grow and room
+is given. With one, the buffer may hold at most five entries at the end of
+cycle ``t``. The word is taken before its checks (DIMM online, ID in
+flight), which keeps the ID-busy lookup out of the arbiter's cone and at
+worst refuses a grant for a word that is then dropped. The first rule
+compared only the registered occupancy with three of four entries, and the
+second assumed a read in every cycle, so both kept a place for a read or a
+grant that might not come.
 
 At the sustained rate a DIMM takes grants back to back only while the
 other three queues have no placed head. With one write arriving a cycle
@@ -573,14 +637,26 @@ Entries waiting           0          1       2      3      4    5   6  7+
 Table-cycles              1,296,144  71,374  9,542  1,292  140  19  1  0
 ========================  =========  ======  =====  =====  ===  ==  =  ==
 
-Each step is about seven times rarer than the one below it. With six
-entries a grant is refused only where the trial reached six, once in 1.38
-million table-cycles, and it is lost only if no other DIMM has a placed
-head in that cycle. The first rule dropped room at three entries, which
-the trial reached in 1,452 table-cycles. With six entries the same 40
-seeds showed no refused grant, and the misses that were left came from
-the starvation guard of the replay unit (section Replay), which closed
-the write port.
+Each step is about seven times rarer than the one below it. With the read
+of the next cycle counted, a grant is refused only where a read comes with
+six entries waiting, which is where the trial would have needed a seventh
+entry. No table-cycle of the trial got there, and the step ratio puts it
+at about one in ten million. A refused grant costs a write only if no
+other DIMM has a placed head in that cycle.
+
+The steps are not independent, however. A run of grants to one DIMM comes
+back about 400 ns later as a run of completion reads of its table, which
+can then be read in nearly every cycle while the same DIMM takes grants
+again. Seed 34 of the workload has such a run. Table 3 is read in 11 of
+the 12 cycles from 4,183 ns, DIMM 3 is granted in between, and at 4,191 ns
+its buffer holds five entries with a read and a grant arriving and another
+read coming, while DIMM 3 has the only placed head. The seed loses that
+write (999.8 writes a kcycle in ``make bench-seeds``). The rule before
+this one loses it too, with six entries and with seven. A seventh entry
+costs 40 um2 a table in synthesis (254 to 294 um2 in ``make area-units``),
+160 um2 for the four tables, which the area budget of the frozen outline
+does not have. The first rule dropped room at three entries, which the
+trial reached in 1,452 table-cycles.
 
 Ring node and registers
 -----------------------
@@ -1127,12 +1203,13 @@ Structure                   Size
 Hazard banks                8 ``fakeregfile_128x64`` (6 to 8 by
                             ``HAZARD_BANKS``), 128 sets of two 32-bit ways
 Overflow CAM                96 entries, line address and 10-bit copy count
-Lookup queue                28 entries
+Lookup queue                26 entries
 Hold store                  16 entries, blocked lookups
+Stage register              1 re-lookup out of the hold store
 DIMM queues                 8 entries each, writes and markers
 Write IDs                   256 a DIMM, 1,024 in all
 ID tables                   4 ``fakeram_256x64``, 64-bit entry
-                            ``{addr, group, loc}``, 4-entry write buffer each
+                            ``{addr, group, loc}``, 6-entry write buffer each
 Grant queue                 8 entries
 Group table                 128 rows, 2 ``fakeregfile_128x64``, 8-bit pending
                             count and acknowledgment flag a row in flops
@@ -1146,7 +1223,8 @@ Protocol models
 ---------------
 
 The ordering and replay rules are model-checked with rumur, and ``make
-model`` runs both models outside CI in about three minutes on four threads.
+model`` runs the three models outside CI in about four minutes on two
+threads (``MODEL_THREADS=2``).
 
 ``models/wct_messages.m`` covers the messages with one DIMM, two write IDs,
 a two-entry queue, a credit limit of up to 2, two lines, two groups, two
@@ -1161,11 +1239,24 @@ five minutes, so the model leaves out the interplay of DIMMs through the
 arbiter, and it takes lookups as single steps, so the late-block window and
 the same-edge ordering are not covered by it.
 
-``models/wct_pipeline.m`` follows the hazard banks and the replay queue
-cycle by cycle with two banks of two sets and two ways, three lines, two
-writes and two lookup ports. It leaves out the group-table fold, the
-overflow CAM, tag aliasing at 6 or 7 banks, the ID-table write buffer and
-the response FIFOs.
+``models/wct_pipeline.m`` follows the hazard banks and the replay queue of
+the design before the hold store cycle by cycle, with two banks of two sets
+and two ways, three lines, two writes and two lookup ports. It leaves out
+the group-table fold, the overflow CAM, tag aliasing at 6 or 7 banks, the
+ID-table write buffer and the response FIFOs.
+
+``models/wct_pipeline_hold.m`` has the same banks and removals with the
+lookup queue, the hold store and the stage register of section Replay, at
+two queue entries, one hold entry and one tag a port. A second blocked
+lookup therefore finds the store full and is looked up again in place. It
+checks that every blocked entry that is not woken still has a copy of its
+line in the banks or on its way there, that a read sits in one queue or
+hold entry at a time, that a hold entry has exactly one re-lookup in
+flight while it is busy and none otherwise, that no read is released
+twice, and that every blocked read can still be released. The ready rule,
+the port-1 drop, the round robin of the move and stores of more than one
+entry are not in the model, because they need several tags a port, which
+multiplies the states past what runs in minutes.
 
 What the models found went into the interface specification:
 
@@ -1174,6 +1265,15 @@ What the models found went into the interface specification:
   is never released (DR-1). With the entry allocated at the first bank read,
   a removal written on the same edge as that read must still wake it, and
   the woken bit is cleared only when the re-lookup's bank read starts.
+- With the hold store, the move must carry a removal compared on its own
+  edge into the hold entry, and a hold entry must keep comparing removals
+  while its re-lookup runs. Either omission leaves a blocked read with no
+  copy of its line left to wake it. The rules that the model fixed are
+  stated in section Replay: the busy bit, a set of the woken bit beating a
+  clear on the same edge, no reuse of an entry on the edge that frees it,
+  no move of an entry whose re-lookup in place is pending, the turn
+  between store and queue, and the free count taken from before the
+  edge.
 - One acknowledgment flag a row cannot serve two PERSIST requests of one
   group. Each acknowledgment therefore counts for the oldest waiting
   PERSIST of its DIMM and group, and the scheduler sends a group's next
