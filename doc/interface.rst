@@ -305,9 +305,9 @@ can stay on the port and transfer when ready returns.
      - Length
    * - The tracker's lookup queue has fewer free entries than seven plus
        the lookups already transferred that take an entry at the next
-       edge. This needs at least 18 of its 26 entries in use, by lookups waiting
-       for a bank or by blocked reads beyond the 16 that the tracker's
-       hold store keeps.
+       edge. This needs at least 18 of its 26 entries in use, by lookups
+       waiting for a bank or by blocked reads beyond the 16 that the
+       tracker's hold store keeps.
      - both
      - until entries free
    * - A re-lookup of a woken blocked read has waited eight cycles for a
@@ -325,8 +325,8 @@ the port and tag of the read follows every ``block``, once no write that
 blocked it remains in flight. The release comes at least one cycle after
 its ``block`` answer, and at most one release comes in a cycle. Releases
 follow no order among reads, of one port or both, so a read blocked later
-or by another write can be released first. While it holds a blocked read, the scheduler
-must not send a write to that line. If it does, the release can also wait
+or by another write can be released first. While it holds a blocked read,
+the scheduler must not send a write to that line. If it does, the release can also wait
 for that write.
 
 A write completion and a lookup of the same line can meet inside the

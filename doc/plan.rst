@@ -281,8 +281,9 @@ to the side that was not served last and changes on every take.
 
 We tried to drop the re-lookup in place and let a blocked lookup that finds
 the store full simply wait in its queue entry for a hold entry. That saves
-125 um2 in the synthesis of the block (``make synth``), but the wait is then set by the writes of the reads
-already in the store, not by the lookup's own. The bench's random test,
+125 um2 in the synthesis of the block (``make synth``), but the wait is
+then set by the writes of the reads already in the store, not by the
+lookup's own. The bench's random test,
 with about 64% of its lookups blocked (1,586 of 2,494 on seed 1), then
 released reads more than 300 cycles after their line settled (seeds 1 and
 2), so the re-lookup in place stays. Earlier versions kept every blocked
@@ -295,8 +296,8 @@ is, the lookups already transferred that take an entry at the next edge.
 The count and the readies are registers, so neither ready depends on the
 offers of the same cycle. Six of the seven cover three cycles of lookups on
 both ports that the scheduler may already have let through. The seventh
-keeps blocked lookups that wait for a full store from taking the last
-entry, which the re-lookups that free the store need. A re-lookup out of
+keeps lookups blocked in place from taking the last entry, which the
+re-lookups that free the store need. A re-lookup out of
 the store is sent only while the free count at the start of the cycle is
 above the lookups arriving in it, and one that is held back stays in the
 stage register. A re-lookup in place needs no new entry and is not held
