@@ -653,10 +653,13 @@ the 12 cycles from 4,183 ns, DIMM 3 is granted in between, and at 4,191 ns
 its buffer holds five entries with a read and a grant arriving and another
 read coming, while DIMM 3 has the only placed head. The seed loses that
 write (999.8 writes a kcycle in ``make bench-seeds``). The rule before
-this one loses it too, with six entries and with seven. A seventh entry
-costs 40 um2 a table in synthesis (254 to 294 um2 in ``make area-units``),
-160 um2 for the four tables, which the area budget of the frozen outline
-does not have. The first rule dropped room at three entries, which the
+this one loses it too, with six entries and with seven. This rule with a
+seventh entry keeps it, and gives 1,000.0 writes and 1,500.0 lookups on
+every seed of 40 and of 100 (``scripts/bench_seeds.sh`` on a build with
+``BUFFER_DEPTH`` of 7). A seventh entry costs 40 um2 a table in synthesis
+(254 to 294 um2 in ``make area-units``), 160 um2 for the four tables,
+which the area budget of the frozen outline does not have, so the buffer
+keeps six entries. The first rule dropped room at three entries, which the
 trial reached in 1,452 table-cycles.
 
 Ring node and registers
