@@ -41,8 +41,9 @@ expectations) pass (runs/030).
 
 Open, in `signoff/pending` and outside the sign-off's checks: one write
 short on seed 34 of the workload (an ID-table buffer refusal), synthesis
-52.8 um2 above release 1.1 after the hold store, and the bench rows that
-name what the bench cannot see. `signoff run --release` was not run, since the pending list is not
+52.8 um2 above release 1.1 after the hold store, 3 of 200 reset seeds that
+meet the testbench's race at a reset edge, and the bench rows that name
+what the bench cannot see. `signoff run --release` was not run, since the pending list is not
 empty.
 
 ## Targets
