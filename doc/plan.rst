@@ -448,8 +448,10 @@ Cycles             135,858  44,791  6,302   533     37      1      0
 =================  =======  ======  ======  ======  ======  =====  =====
 
 A 24-entry queue closes from 16 in use, which these runs reached in 38
-cycles, and a build with 24 entries left one of the 40 seeds two lookups
-short (1,499.5 a kcycle). With 26 entries the ports close from 18 in use
+cycles. A build with 24 entries left one of the 40 seeds two lookups short
+(1,499.5 a kcycle), both on the first hold-store RTL and on the final one
+with a 20-entry store, which would otherwise have saved 91 um2 in
+``make synth`` (20,969.5 against 21,060.8 um2). With 26 entries the ports close from 18 in use
 with two lookups arriving, which one cycle of the 40 seeds reached, and we
 use 26. The 28 entries of the first hold-store build cost 165 um2 more and
 were never short of room.
