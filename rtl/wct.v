@@ -181,11 +181,11 @@ module wct #(
     wire [9:0]  cmp1_accept_id;
     wire        rm0_valid;
     wire [11:0] rm0_loc;
-    wire [39:0] rm0_addr;
+    wire [21:0] rm0_key;
     wire [6:0]  cmp_row0;
     wire        rm1_valid;
     wire [11:0] rm1_loc;
-    wire [39:0] rm1_addr;
+    wire [21:0] rm1_key;
     wire [6:0]  cmp_row1;
 
     // Register file
@@ -336,7 +336,9 @@ module wct #(
     );
 
     // Write-ID table
-    wct_idtab u_idtab (
+    wct_idtab #(
+        .HAZARD_BANKS (HAZARD_BANKS)
+    ) u_idtab (
         .clk               (clk),
         .rst_n             (rst_n),
         .grant_valid       (grant_valid),
@@ -353,11 +355,11 @@ module wct #(
         .cmp1_accept_id    (cmp1_accept_id),
         .rm0_valid         (rm0_valid),
         .rm0_loc           (rm0_loc),
-        .rm0_addr          (rm0_addr),
+        .rm0_key           (rm0_key),
         .cmp_row0          (cmp_row0),
         .rm1_valid         (rm1_valid),
         .rm1_loc           (rm1_loc),
-        .rm1_addr          (rm1_addr),
+        .rm1_key           (rm1_key),
         .cmp_row1          (cmp_row1)
     );
 
@@ -379,10 +381,10 @@ module wct #(
         .lk1_tag              (lk1_tag),
         .rm0_valid            (rm0_valid),
         .rm0_loc              (rm0_loc),
-        .rm0_addr             (rm0_addr),
+        .rm0_key              (rm0_key),
         .rm1_valid            (rm1_valid),
         .rm1_loc              (rm1_loc),
-        .rm1_addr             (rm1_addr),
+        .rm1_key              (rm1_key),
         .ins_room             (ins_room),
         .lk0_room             (lk0_room),
         .lk1_room             (lk1_room),

@@ -27,10 +27,10 @@ module wct_hazard #(
 
     input  wire        rm0_valid,
     input  wire [11:0] rm0_loc,
-    input  wire [39:0] rm0_addr,
+    input  wire [21:0] rm0_key,
     input  wire        rm1_valid,
     input  wire [11:0] rm1_loc,
-    input  wire [39:0] rm1_addr,
+    input  wire [21:0] rm1_key,
 
     output reg         ins_room,
     output wire        lk0_room,
@@ -237,10 +237,10 @@ module wct_hazard #(
 
     reg         remove0_valid;
     reg  [11:0] remove0_loc;
-    reg  [39:0] remove0_addr;
+    reg  [21:0] remove0_key;
     reg         remove1_valid;
     reg  [11:0] remove1_loc;
-    reg  [39:0] remove1_addr;
+    reg  [21:0] remove1_key;
 
     wct_hazard_cam u_cam (
         .clk              (clk),
@@ -455,9 +455,9 @@ module wct_hazard #(
 
     always @(posedge clk) begin
         remove0_loc  <= rm0_loc;
-        remove0_addr <= rm0_addr;
+        remove0_key  <= rm0_key;
         remove1_loc  <= rm1_loc;
-        remove1_addr <= rm1_addr;
+        remove1_key  <= rm1_key;
     end
 
     // Replay queue
@@ -502,10 +502,10 @@ module wct_hazard #(
         .insert_write_way  (placed_loc[0]),
         .remove0_valid     (remove0_valid),
         .remove0_cam       (remove0_loc[11]),
-        .remove0_addr      (remove0_addr),
+        .remove0_key       (remove0_key),
         .remove1_valid     (remove1_valid),
         .remove1_cam       (remove1_loc[11]),
-        .remove1_addr      (remove1_addr),
+        .remove1_key       (remove1_key),
         .lk0_rsp_valid     (lk0_rsp_valid),
         .lk0_rsp_tag       (lk0_rsp_tag),
         .lk0_rsp_block     (lk0_rsp_block),

@@ -1,12 +1,16 @@
 // Write-ID table, one single-port SRAM a DIMM
 //
-// Each DIMM has a 256-entry table that holds the line address, group and
-// hazard location of every write in flight, indexed by the write ID. A
+// Each DIMM has a 256-entry table that holds the removal key, group and
+// hazard location of every write in flight, indexed by the write ID. The
+// removal key is what the replay queue and hold store compare a removal
+// with: the low 16 address bits and the choice-0 bank and fold bits of the
+// line, hashed here at the grant. A
 // completion read always has the port. A grant writes the SRAM directly when
 // the port is free and its buffer is empty, and otherwise waits in the
 // buffer, which writes in cycles without a read. A completion read searches
 // the buffer while it reads the SRAM, and a buffer hit wins.
 module wct_idtab #(
+    parameter HAZARD_BANKS = 8,
     parameter BUFFER_DEPTH = 6
 ) (
     input  wire        clk,
@@ -28,13 +32,31 @@ module wct_idtab #(
 
     output wire        rm0_valid,
     output wire [11:0] rm0_loc,
-    output wire [39:0] rm0_addr,
+    output wire [21:0] rm0_key,
     output wire [6:0]  cmp_row0,
     output wire        rm1_valid,
     output wire [11:0] rm1_loc,
-    output wire [39:0] rm1_addr,
+    output wire [21:0] rm1_key,
     output wire [6:0]  cmp_row1
 );
+
+    // Removal key of the grant
+    wire [2:0]  grant_bank;
+    wire [2:0]  grant_fold;
+    wire [38:0] grant_entry;
+
+    wct_hazard_hash #(
+        .HAZARD_BANKS (HAZARD_BANKS)
+    ) u_grant_hash (
+        .addr      (grant_addr),
+        .bank0     (grant_bank),
+        .set0      (),
+        .bank1     (),
+        .set1      (),
+        .fold0_low (grant_fold)
+    );
+
+    assign grant_entry = {grant_addr[15:0], grant_bank, grant_fold, grant_group, grant_loc};
 
     // Completion read register
     // Channel 0 only ever completes DIMM 0 and 1 and channel 1 DIMM 2 and 3,
@@ -45,9 +67,9 @@ module wct_idtab #(
     wire [9:0]  read_id [0:1];
     wire [63:0] table_rdata [0:3];
     wire [3:0]  buffer_hit;
-    wire [56:0] buffer_entry [0:3];
+    wire [38:0] buffer_entry [0:3];
     wire [1:0]  result_valid;
-    wire [56:0] result_entry [0:1];
+    wire [38:0] result_entry [0:1];
     wire [1:0]  result_select;
 
     assign accept_id[0] = cmp0_accept_id;
@@ -70,7 +92,7 @@ module wct_idtab #(
             wire        push;
             wire        write;
             wire [7:0]  write_index;
-            wire [56:0] write_entry;
+            wire [38:0] write_entry;
 
             assign read = read_valid[d / 2] && read_id[d / 2][8] == (d % 2 == 1);
             assign push = grant_valid && grant_id[9:8] == d;
@@ -82,13 +104,14 @@ module wct_idtab #(
             assign read_next = (d < 2 ? cmp0_valid : cmp1_valid) && accept_id[d / 2][8] == (d % 2 == 1);
 
             wct_idtab_buffer #(
-                .DEPTH (BUFFER_DEPTH)
+                .DEPTH (BUFFER_DEPTH),
+                .WIDTH (39)
             ) u_buffer (
                 .clk          (clk),
                 .rst_n        (rst_n),
                 .grant        (push),
                 .grant_index  (grant_id[7:0]),
-                .grant_entry  ({grant_addr, grant_group, grant_loc}),
+                .grant_entry  (grant_entry),
                 .read         (read),
                 .read_next    (read_next),
                 .write        (write),
@@ -105,7 +128,7 @@ module wct_idtab #(
                 .ce    (read || write),
                 .we    (!read),
                 .addr  (read ? read_id[d / 2][7:0] : write_index),
-                .wdata ({7'b0, write_entry}),
+                .wdata ({25'b0, write_entry}),
                 .rdata (table_rdata[d])
             );
         end
@@ -121,7 +144,7 @@ module wct_idtab #(
             reg        fetch_hit;
             reg        valid;
             reg        select;
-            reg [56:0] entry;
+            reg [38:0] entry;
 
             always @(posedge clk) begin
                 if (accept_valid[c]) begin
@@ -151,7 +174,7 @@ module wct_idtab #(
             always @(posedge clk) begin
                 if (fetch_valid) begin
                     select <= fetch_select;
-                    entry <= fetch_hit ? buffer_entry[2 * c + fetch_select] : table_rdata[2 * c + fetch_select][56:0];
+                    entry <= fetch_hit ? buffer_entry[2 * c + fetch_select] : table_rdata[2 * c + fetch_select][38:0];
                 end
             end
 
@@ -163,12 +186,12 @@ module wct_idtab #(
 
     // Removal and completion outputs
     assign rm0_valid = result_valid[0];
-    assign rm0_addr = result_entry[0][56:17];
+    assign rm0_key = result_entry[0][38:17];
     assign rm0_loc = result_entry[0][11:0];
     assign cmp_row0 = {1'b0, result_select[0], result_entry[0][16:12]};
 
     assign rm1_valid = result_valid[1];
-    assign rm1_addr = result_entry[1][56:17];
+    assign rm1_key = result_entry[1][38:17];
     assign rm1_loc = result_entry[1][11:0];
     assign cmp_row1 = {1'b1, result_select[1], result_entry[1][16:12]};
 

@@ -7,26 +7,27 @@
 // port and the read that may come next, so that the grant picked in this
 // cycle always finds a place.
 module wct_idtab_buffer #(
-    parameter DEPTH = 6
+    parameter DEPTH = 6,
+    parameter WIDTH = 39
 ) (
-    input  wire        clk,
-    input  wire        rst_n,
+    input  wire             clk,
+    input  wire             rst_n,
 
-    input  wire        grant,
-    input  wire [7:0]  grant_index,
-    input  wire [56:0] grant_entry,
-    input  wire        read,
-    input  wire        read_next,
+    input  wire             grant,
+    input  wire [7:0]       grant_index,
+    input  wire [WIDTH-1:0] grant_entry,
+    input  wire             read,
+    input  wire             read_next,
 
-    output wire        write,
-    output wire [7:0]  write_index,
-    output wire [56:0] write_entry,
+    output wire             write,
+    output wire [7:0]       write_index,
+    output wire [WIDTH-1:0] write_entry,
 
-    input  wire [7:0]  search_index,
-    output wire        search_hit,
-    output reg  [56:0] found_entry,
+    input  wire [7:0]       search_index,
+    output wire             search_hit,
+    output reg  [WIDTH-1:0] found_entry,
 
-    output wire        room
+    output wire             room
 );
 
     localparam POINTER = $clog2(DEPTH);
@@ -40,7 +41,7 @@ module wct_idtab_buffer #(
     reg               full;
     reg               almost_full;
     wire [7:0]        index [0:DEPTH-1];
-    wire [56:0]       entry [0:DEPTH-1];
+    wire [WIDTH-1:0]  entry [0:DEPTH-1];
 
     // Port use this cycle
     wire empty  = !valid[head];
@@ -89,8 +90,8 @@ module wct_idtab_buffer #(
     genvar place;
     generate
         for (place = 0; place < DEPTH; place = place + 1) begin : g_entry
-            reg [7:0]  slot_index;
-            reg [56:0] slot_entry;
+            reg [7:0]       slot_index;
+            reg [WIDTH-1:0] slot_entry;
 
             always @(posedge clk) begin
                 if (push && tail == place) begin
@@ -149,9 +150,9 @@ module wct_idtab_buffer #(
     end
 
     always @* begin
-        found_entry = 57'd0;
+        found_entry = {WIDTH{1'b0}};
         for (i = 0; i < DEPTH; i = i + 1) begin
-            found_entry = found_entry | ({57{found[i]}} & entry[i]);
+            found_entry = found_entry | ({WIDTH{found[i]}} & entry[i]);
         end
     end
 

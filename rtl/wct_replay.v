@@ -56,10 +56,10 @@ module wct_replay #(
 
     input  wire                       remove0_valid,
     input  wire                       remove0_cam,
-    input  wire [39:0]                remove0_addr,
+    input  wire [21:0]                remove0_key,
     input  wire                       remove1_valid,
     input  wire                       remove1_cam,
-    input  wire [39:0]                remove1_addr,
+    input  wire [21:0]                remove1_key,
 
     output reg                        lk0_rsp_valid,
     output reg  [5:0]                 lk0_rsp_tag,
@@ -425,38 +425,20 @@ module wct_replay #(
 
     // Removal keys
     //
-    // Bits 15:3 (the set bits and six tag bits) must match, and the mask
-    // picks the low bits whose copy would have sat in the same bank, set and
-    // choice. We leave out the other tag bits, which can only wake an entry
-    // that did not need it and costs one more lookup.
-    wire [2:0] remove0_bank;
-    wire [2:0] remove0_fold;
-    wire [2:0] remove1_bank;
-    wire [2:0] remove1_fold;
-    reg  [7:0] remove0_mask;
-    reg  [7:0] remove1_mask;
-
-    wct_hazard_hash #(
-        .HAZARD_BANKS (HAZARD_BANKS)
-    ) u_remove0_hash (
-        .addr      (remove0_addr),
-        .bank0     (remove0_bank),
-        .set0      (),
-        .bank1     (),
-        .set1      (),
-        .fold0_low (remove0_fold)
-    );
-
-    wct_hazard_hash #(
-        .HAZARD_BANKS (HAZARD_BANKS)
-    ) u_remove1_hash (
-        .addr      (remove1_addr),
-        .bank0     (remove1_bank),
-        .set0      (),
-        .bank1     (),
-        .set1      (),
-        .fold0_low (remove1_fold)
-    );
+    // A key holds the removed line's address bits 15:0 and its choice-0 bank
+    // and fold bits, which the ID table hashed at the grant. Bits 15:3 (the
+    // set bits and six tag bits) must match, and the mask picks the low bits
+    // whose copy would have sat in the same bank, set and choice. We leave
+    // out the other tag bits, which can only wake an entry that did not need
+    // it and costs one more lookup.
+    wire [15:0] remove0_addr = remove0_key[21:6];
+    wire [2:0]  remove0_bank = remove0_key[5:3];
+    wire [2:0]  remove0_fold = remove0_key[2:0];
+    wire [15:0] remove1_addr = remove1_key[21:6];
+    wire [2:0]  remove1_bank = remove1_key[5:3];
+    wire [2:0]  remove1_fold = remove1_key[2:0];
+    reg  [7:0]  remove0_mask;
+    reg  [7:0]  remove1_mask;
 
     integer value;
     always @(*) begin

@@ -19,10 +19,10 @@ module wct_replay_hold #(
     output wire                  room,
 
     input  wire                  remove0_valid,
-    input  wire [39:0]           remove0_addr,
+    input  wire [15:0]           remove0_addr,
     input  wire [7:0]            remove0_mask,
     input  wire                  remove1_valid,
-    input  wire [39:0]           remove1_addr,
+    input  wire [15:0]           remove1_addr,
     input  wire [7:0]            remove1_mask,
 
     output wire                  want,

@@ -38,6 +38,8 @@ module replay_saturate_tb;
     reg         rm0_valid = 1'b0;
     reg  [11:0] rm0_loc = 12'd0;
     reg  [39:0] rm0_addr = 40'd0;
+    wire [2:0]  rm0_bank;
+    wire [2:0]  rm0_fold;
 
     wire        ins_room;
     wire        lk0_room;
@@ -57,6 +59,16 @@ module replay_saturate_tb;
     wire        sweep_done;
     wire [6:0]  cam_high;
 
+    // Removal key as the ID table stores it
+    wct_hazard_hash u_remove_hash (
+        .addr      (rm0_addr),
+        .bank0     (rm0_bank),
+        .set0      (),
+        .bank1     (),
+        .set1      (),
+        .fold0_low (rm0_fold)
+    );
+
     wct_hazard u_hazard (
         .clk            (clk),
         .rst_n          (rst_n),
@@ -72,10 +84,10 @@ module replay_saturate_tb;
         .lk1_tag        (lk1_tag),
         .rm0_valid      (rm0_valid),
         .rm0_loc        (rm0_loc),
-        .rm0_addr       (rm0_addr),
+        .rm0_key        ({rm0_addr[15:0], rm0_bank, rm0_fold}),
         .rm1_valid      (1'b0),
         .rm1_loc        (12'd0),
-        .rm1_addr       (40'd0),
+        .rm1_key        (22'd0),
         .ins_room       (ins_room),
         .lk0_room       (lk0_room),
         .lk1_room       (lk1_room),
