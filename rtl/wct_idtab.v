@@ -11,7 +11,7 @@
 // the buffer while it reads the SRAM, and a buffer hit wins.
 module wct_idtab #(
     parameter HAZARD_BANKS = 8,
-    parameter BUFFER_DEPTH = 6
+    parameter BUFFER_DEPTH = 7
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -7,7 +7,7 @@
 // port and the read that may come next, so that the grant picked in this
 // cycle always finds a place.
 module wct_idtab_buffer #(
-    parameter DEPTH = 6,
+    parameter DEPTH = 7,
     parameter WIDTH = 39
 ) (
     input  wire             clk,
