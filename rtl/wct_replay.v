@@ -440,15 +440,19 @@ module wct_replay #(
     reg  [7:0]  remove0_mask;
     reg  [7:0]  remove1_mask;
 
+    // At 8 banks the fold is the identity, so the stored bank XOR fold bits
+    // equal addr[2:0] and the mask is its one-hot, for a CAM copy as well. We
+    // use addr[2:0] there, which lets synthesis reduce each entry's pick to a
+    // 3-bit compare.
     integer value;
     always @(*) begin
         for (value = 0; value < 8; value = value + 1) begin
-            if (remove0_cam) begin
+            if (BANKS == 8 || remove0_cam) begin
                 remove0_mask[value] = (value[2:0] == remove0_addr[2:0]);
             end else begin
                 remove0_mask[value] = (fold_bank(value[2:0] ^ remove0_fold) == remove0_bank);
             end
-            if (remove1_cam) begin
+            if (BANKS == 8 || remove1_cam) begin
                 remove1_mask[value] = (value[2:0] == remove1_addr[2:0]);
             end else begin
                 remove1_mask[value] = (fold_bank(value[2:0] ^ remove1_fold) == remove1_bank);
