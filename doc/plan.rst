@@ -578,12 +578,42 @@ ID tables
 ---------
 
 Each DIMM has one single-port ``fakeram_256x64``
-(``u_idtab/g_table[d].u_sram``), holding ``{addr, group, loc}`` for each
-of its 256 IDs. The port does one access a cycle, and a grant that cannot
-be written at once waits in the DIMM's write buffer
-(``g_table[d].u_buffer``). The arbiter checks only that the buffer has
-room, and a grant that it must refuse is a cycle that the write port never
-makes up.
+(``u_idtab/g_table[d].u_sram``), holding a 39-bit entry
+``{key, group, loc}`` for each of its 256 IDs. The port does one access a
+cycle, and a grant that cannot be written at once waits in the DIMM's write
+buffer (``g_table[d].u_buffer``). The arbiter checks only that the buffer
+has room, and a grant that it must refuse is a cycle that the write port
+never makes up.
+
+After the completion read, the write's address serves only as the key of
+its removal, which the lookup queue and the hold store compare with their
+entries (section Replay). They compare ``addr[15:3]`` and pick the matching
+``addr[2:0]`` values from the removed line's choice-0 bank and ``f_0[2:0]``,
+so the table keeps just those 22 bits as the removal key. The ID table hashes ``grant_addr``
+at the grant with its own ``wct_hazard_hash``, with ``HAZARD_BANKS`` passed
+down, and the key travels through the hazard unit's removal register
+unchanged. At 6 and 7 banks the stored bank is the folded one, exactly what
+the hash gives for the removed line, so aliasing lines are woken as before.
+At 8 banks the fold is the identity, so the stored bank and ``f_0[2:0]``
+XOR to ``addr[2:0]``, and the replay unit compares ``addr[2:0]`` directly.
+Synthesis cannot see this once the bits come from separate registers, and
+the direct compare is worth 73.7 um2 (20,995.7 against 21,069.4 um2 in
+``make synth``).
+
+.. table:: ID-table entry
+
+   ==========  ===================================
+   Bits        Contents
+   ==========  ===================================
+   ``38:23``   ``addr[15:0]``
+   ``22:20``   bank of choice 0
+   ``19:17``   ``f_0[2:0]``
+   ``16:12``   group
+   ``11:0``    ``loc``
+   ``63:39``   written as zero in the macro
+   ==========  ===================================
+
+A write buffer entry holds the same 39 bits and the 8-bit ID index.
 
 .. list-table:: One ID table in one cycle
    :header-rows: 1
@@ -600,7 +630,7 @@ makes up.
      - the completion read, else the oldest waiting entry, else the
        arriving grant written directly
    * - Buffer
-     - six entries; a read searches them and the youngest match wins
+     - seven entries; a read searches them and the youngest match wins
 
 The completion read always goes first because its result feeds the
 removal and the group count at a fixed time. A grant that arrives while
@@ -620,7 +650,7 @@ whether such a read can come. Room is worked out each cycle from registers
 as the occupancy plus the arriving grant less the entry written. Without a
 completion word for the table, the grant of cycle ``t + 1`` is written
 directly or drains the oldest entry, so the occupancy cannot grow and room
-is given. With one, the buffer may hold at most five entries at the end of
+is given. With one, the buffer may hold at most six entries at the end of
 cycle ``t``. The word is taken before its checks (DIMM online, ID in
 flight), which keeps the ID-busy lookup out of the arbiter's cone and at
 worst refuses a grant for a word that is then dropped. The first rule
@@ -642,10 +672,9 @@ Table-cycles              1,296,144  71,374  9,542  1,292  140  19  1  0
 
 Each step is about seven times rarer than the one below it. With the read
 of the next cycle counted, a grant is refused only where a read comes with
-six entries waiting, which is where the trial would have needed a seventh
-entry. No table-cycle of the trial got there, and the step ratio puts it
-at about one in ten million. A refused grant costs a write only if no
-other DIMM has a placed head in that cycle.
+seven entries waiting, which is where the trial would have needed an eighth
+entry. No table-cycle of the trial got there. A refused grant costs a write
+only if no other DIMM has a placed head in that cycle.
 
 The steps are not independent, however. A run of grants to one DIMM comes
 back about 400 ns later as a run of completion reads of its table, which
@@ -653,16 +682,21 @@ can then be read in nearly every cycle while the same DIMM takes grants
 again. Seed 34 of the workload has such a run. Table 3 is read in 11 of
 the 12 cycles from 4,183 ns, DIMM 3 is granted in between, and at 4,191 ns
 its buffer holds five entries with a read and a grant arriving and another
-read coming, while DIMM 3 has the only placed head. The seed loses that
-write (999.8 writes a kcycle in ``make bench-seeds``). The rule before
-this one loses it too, with six entries and with seven. This rule with a
-seventh entry keeps it, and gives 1,000.0 writes and 1,500.0 lookups on
-every seed of 40 and of 100 (``scripts/bench_seeds.sh`` on a build with
-``BUFFER_DEPTH`` of 7). A seventh entry costs 40 um2 a table in synthesis
-(254 to 294 um2 in ``make area-units``), 160 um2 for the four tables,
-which the area budget of the frozen outline does not have, so the buffer
-keeps six entries. The first rule dropped room at three entries, which the
-trial reached in 1,452 table-cycles.
+read coming, while DIMM 3 has the only placed head. With six entries the
+buffer refuses that grant and the seed loses the write (999.8 writes a
+kcycle in ``make bench-seeds``). The rule before this one loses it too,
+with six entries and with seven. This rule with seven entries keeps it,
+and the workload gives 1,000.0 writes and 1,500.0 lookups a kcycle on
+every seed of 40 (``make bench-seeds``) and of 100
+(``scripts/bench_seeds.sh``). The first rule dropped room at three
+entries, which the trial reached in 1,452 table-cycles.
+
+The seventh entry is paid for by the narrower entry. Seven entries of 39
+bits and their IDs are 329 flops a buffer, against 390 for six entries of
+57 bits. The synthesized block (``make synth``, chip area with the
+macros) is 21,060.8 um2 with six 57-bit entries, 20,927.0 um2 with six
+39-bit entries and 20,995.7 um2 with seven, under release 1.1's 21,008.0
+um2.
 
 Ring node and registers
 -----------------------
@@ -1214,8 +1248,8 @@ Hold store                  16 entries, blocked lookups
 Stage register              1 re-lookup out of the hold store
 DIMM queues                 8 entries each, writes and markers
 Write IDs                   256 a DIMM, 1,024 in all
-ID tables                   4 ``fakeram_256x64``, 64-bit entry
-                            ``{addr, group, loc}``, 6-entry write buffer each
+ID tables                   4 ``fakeram_256x64``, ``{key, group, loc}`` in 39
+                            of 64 bits, 7-entry write buffer each
 Grant queue                 8 entries
 Group table                 128 rows, 2 ``fakeregfile_128x64``, 8-bit pending
                             count and acknowledgment flag a row in flops
