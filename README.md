@@ -39,18 +39,18 @@ every clock target, scan_clk's insertion included (337.1 ps at SS);
 views within 0.8 ps of the block) and `make measure-selftest` (19 of 19
 expectations) pass (runs/030).
 
-Open, in `signoff/pending` and outside the sign-off's checks: one write
-short on seed 34 of the workload (an ID-table buffer refusal), synthesis
-52.8 um2 above release 1.1 after the hold store, 3 of 200 reset seeds that
-meet the testbench's race at a reset edge, and the bench rows that name
-what the bench cannot see. `signoff run --release` was not run, since the pending list is not
+Open, in `signoff/pending` and outside the sign-off's checks: the start
+utilization of the current netlist (20,995.7 um2 in `make synth`, against
+release 1.1's 21,008.0), which only the floorplan can measure, reset seeds
+that meet the testbench's race at a reset edge, and the bench rows that
+name what the bench cannot see. `signoff run --release` was not run, since the pending list is not
 empty.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Writes granted, sustained, 8 banks | at least 1,000 a kcycle | 1,000 on the sign-off seed; 1,000.0 on 39 of 40 and 99 of 100 seeds, 999.8 on seed 34 (missed) | bench `test=workload` |
+| Writes granted, sustained, 8 banks | at least 1,000 a kcycle | 1,000 on the sign-off seed; 1,000.0 on all 40 seeds (`make bench-seeds`) and all 100 (`scripts/bench_seeds.sh`) | bench `test=workload` |
 | Lookups taken, sustained, 8 banks | at least 1,500 a kcycle | 1,500 on the sign-off seed; 1,500.0 on all 40 seeds (`make bench-seeds`) and all 100 (`scripts/bench_seeds.sh`) | bench `test=workload` |
 | Lookup latency without conflicts | at most 6 cycles | at most 6 in the directed cases, replay queue busy included | bench `test=hazard` |
 | Writes in flight | 1,024 | 1,024, CAM high-water 73 of 96 | sign-off bench, run 030 |
