@@ -18,20 +18,23 @@ nets. The routed layout is runs/030-final.png.
 **Release 1.1 is signed off.** It is commit e53620a, whose database is
 the final one of run 030 (SIGNOFF PASS, 28 checks, and every project
 script passes); the figures below come from it. Main has moved on since:
-the admission of lookups is being changed so that blocked lookups wait in
-a hold store of their own (doc/plan.rst, sections Replay and Throughput),
-and that revision has not been routed yet. Open items, in
-`signoff/pending`: lookups below 1,500 a kcycle on 17 of 40 workload
-seeds in release 1.1, the start utilization of 61.6% against 56%, and the
-bench rows that name what the bench cannot see. `signoff run --release`
-was not run, since the pending list is not empty.
+blocked lookups now wait in a hold store of their own and re-lookups wait
+a bounded time for an idle slot (doc/plan.rst, sections Replay and
+Throughput), and the ID tables keep a 22-bit removal key instead of the
+line address. With it the workload gives 1,000.0 writes and 1,500.0
+lookups a kcycle on every one of 40 and of 100 seeds, and synthesis gives
+20,995.7 um2 against release 1.1's 21,008.0. That revision has not been
+routed yet. Open items, in `signoff/pending`: the start utilization
+against 56%, two lookup cases, reset seeds that meet the testbench's race
+at a reset edge, and the bench rows that name what the bench cannot see.
+`signoff run --release` was not run, since the pending list is not empty.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Writes granted, sustained, 8 banks | at least 1,000 a kcycle | 1,000 on the sign-off seed; 1,000.0 on all 40 seeds (`make bench-seeds`) | bench `test=workload` |
-| Lookups taken, sustained, 8 banks | at least 1,500 a kcycle | 1,500 on the sign-off seed; below 1,500 on 17 of 40 seeds, minimum 1,494.0 (missed) | bench `test=workload` |
+| Writes granted, sustained, 8 banks | at least 1,000 a kcycle | 1,000 on the sign-off seed; 1,000.0 on all 40 seeds (`make bench-seeds`) and all 100 (`scripts/bench_seeds.sh`) | bench `test=workload` |
+| Lookups taken, sustained, 8 banks | at least 1,500 a kcycle | 1,500 on the sign-off seed; 1,500.0 on all 40 seeds (`make bench-seeds`) and all 100 (`scripts/bench_seeds.sh`) | bench `test=workload` |
 | Lookup latency without conflicts | at most 6 cycles | at most 6 in the directed cases, replay queue busy included | bench `test=hazard` |
 | Writes in flight | 1,024 | 1,024, CAM high-water 73 of 96 | sign-off bench, run 030 |
 | Logic cells, synthesized | at most 150,000 (1.5 x 100,000) | 111,520 cells, 102,429 of them logic (the sign-off's count) | runs/030 |
@@ -148,6 +151,9 @@ in runs/README.rst.
 | `make measure-selftest` | runs the target scripts, the scan shift and the view check on bad inputs, each of which must fail (about 30 minutes) |
 | `make bench-seeds` | the workload on 40 seeds, with the minimum and median of writes and lookups a kcycle |
 | `make bench-reset-seeds` | the reset test on 200 seeds; every seed must pass |
+| `make replay-saturate` | the hazard unit alone with both lookup ports offering in every cycle, every answer and release held to its bound (`tests/replay/run.sh`) |
+| `make lookup-rate` | random lookup offers held until they transfer, on 20 seeds (`LOOKUP_SEEDS`), with the minimum and median of accepted and offered lookups, backlog, not-ready cycles and writes (`tests/lookup`) |
+| `make lookup-cases` | the directed lookup cases: a full replay store, a core reset in mid-traffic, back-to-back lookups on one line, both lookup ports closing at once, and the hold-store cases of the lookup admission review (LA-1 to LA-10), two of them on 6- and 7-bank builds |
 | `make views` | GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF and the SDC of each mode, in `build/wct/handoff` |
 | `make views-check` | compares each Liberty view with the block's own timing at its corner |
 | `make view-margins` | the slack that each Liberty view gives away against the block's sign-off timing, and the hold margin at the block's outputs, in `build/wct/handoff/margins` |
