@@ -6,7 +6,8 @@ it. They worked concrete cases through it and reported only faults they
 could show. The plan was then fixed, and a second review of the fixed plan
 found the cases R2-1 to R2-6. The protocol models found M-1 and M-2, and
 the closure work after run 012 changed three parts of the design (C-1 to
-C-3). Each fault below is fixed in the specification. A name such as ``test=hazard`` is a run of the testbench,
+C-3). The lookup admission change had a review of its own (LA-1 to
+LA-11, at the end). Each fault below is fixed in the specification. A name such as ``test=hazard`` is a run of the testbench,
 selected by its plusarg, and every such run is part of ``make bench`` and
 of the sign-off's bench group unless the row says otherwise. The cases
 added after run 012 sit at the end of the run of their subject, because the
@@ -426,3 +427,156 @@ the guard at 7, a copy of the replay unit that counts port closures and
 entry states on seeds 1, 6 and 16, and the module synthesis above. We did
 not run the six-bank bench, a synthesis of the whole design, any timing,
 the reset check in Icarus or the function sign-off.
+
+Lookup admission
+----------------
+
+The lookup admission change moves blocked lookups out of the lookup queue
+into a hold store of their own, sized from the traffic in the design
+plan's section Throughput, and gives re-lookups a bounded wait for an idle
+slot. A reviewer who had no part in it got only the specification, the
+interface and the change (the plan's text of the change before its RTL
+was written) and worked the cases below through it. A verification
+engineer then wrote each failing case as a directed case of ``make
+lookup-cases`` (``tests/lookup``) from the documents alone, without the
+RTL, and the pipeline model got a third model with the hold store
+(``models/wct_pipeline_hold.m``, in ``make model``). A name such as
+``hold_double_relookup`` is a case of ``make lookup-cases``, outside the
+sign-off's bench, whose testbench is locked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LA-1
+     - Hold entry H is woken and taken by the stage register. Its
+       re-lookup loses its bank once, H still reads woken, and the stage
+       register takes it a second time. Both re-lookups come back
+       ``clear``, and the second frees H after another blocked lookup has
+       moved into it, so a tag is released twice or a read is released
+       with its write in flight.
+     - high
+     - Each hold entry has a busy bit from the stage register's take to
+       its re-lookup's answer, and only woken entries that are not busy
+       are offered. The take clears the woken bit, and a removal on the
+       same edge sets it again. The hold model was changed to clear the
+       bit at the take, as the RTL does, and still passes.
+     - ``hold_double_relookup`` passes, and the model's invariant that a
+       hold entry has at most its own re-lookup holds
+   * - LA-2
+     - A second removal of the line lands on the edge of the re-lookup's
+       bank read or of its ``block`` answer. If the clear of the woken bit
+       wins, the read waits for a wake-up that has already happened and is
+       never released.
+     - high
+     - On every edge of a hold or queue entry a set of the woken bit beats
+       a clear: at the take, at a ``block`` answer and at the move.
+     - ``two_removals_sweep`` (the second completion swept over 25
+       cycles) passes. The model's two seeded variants, a move that drops
+       a same-edge wake-up and a hold entry deaf during its re-lookup, give
+       their counterexamples
+   * - LA-3
+     - With the store full, a lookup blocked in its queue entry moves to
+       the store while its re-lookup in place is still staged or running,
+       and the answer lands on a queue entry already given to a fresh
+       lookup.
+     - high
+     - Only an entry in state BLOCKED moves. An entry whose re-lookup is
+       staged or running is not BLOCKED, and the move and the stage
+       register's take from the queue never act in one cycle.
+     - ``move_during_relookup`` passes
+   * - LA-4
+     - Two re-lookups come back ``clear`` in one cycle, while
+       ``sch_rel_*`` carries one release a cycle.
+     - high
+     - One answer a cycle is taken, round robin, and the other waits in
+       its queue entry. The interface states at most one release a cycle.
+     - ``two_releases_one_cycle`` passes
+   * - LA-5
+     - The bound of eleven cycles from the stage register to the slot
+       counts one register too few, a re-lookup refused at its slot has no
+       stated re-arm, and 24 reads woken by one removal wait about 24 x 12
+       cycles while both ports offer in every cycle.
+     - medium
+     - The plan gives the cycle-by-cycle account of the RTL (11 cycles)
+       and the re-arm. A re-lookup queued right behind one that needed a
+       drop drops port 1 in its first waiting cycle, so a backlog of n
+       clears in about 11 + 4(n - 1) cycles, and the interface allows drops
+       four cycles apart.
+     - ``relookup_wait_bound``: one woken read passes; with 24 woken reads
+       the case fails, since it requires drops at least eight cycles
+       apart, the review's wording, against four in the interface. The
+       case is kept as it was written and listed in ``signoff/pending``
+   * - LA-6
+     - At 6 banks lines 0x2E and 0x28 share a bank, set and tag. A hold
+       entry that compared removals on the line address would never be
+       released by the alias's completion.
+     - high if built so
+     - Hold entries compare removals as queue entries do, on the set bits
+       and six tag bits with the removal's bank mask.
+     - ``alias_release_banks6`` and ``alias_release_banks7`` pass
+   * - LA-7
+     - The store is sized for a round trip W = 380 cycles as if it were
+       the longest wait, and for blocked lookups that arrive one by one.
+       Reads of one line in pairs fill a 16-entry store far more often.
+     - medium
+     - The plan states W as a typical round trip and gives the figure for
+       pairs. A lookup that finds the store full waits in its queue entry
+       and is looked up again there, so the tail costs queue room, not a
+       lost read.
+     - Not covered: the store's occupancy was counted on the first hold
+       build only, and clustered lookups were not run
+   * - LA-8
+     - The re-lookup odds rest on independent offers at 75% a cycle, and
+       the workload's three cycles of four never fire the port-1 drop.
+     - low
+     - The plan bounds the cost from the traffic: at most one port-1 cycle
+       a re-lookup and one re-lookup a wake-up. The table for random
+       offers stays as an example.
+     - ``both_ports_every_cycle`` passes, and ``make lookup-rate`` passes
+       on 20 seeds with random offers at 75% a port
+   * - LA-9
+     - "Lookups arriving in the cycle" is undefined, and one reading makes
+       ready depend on the same cycle's valid.
+     - low
+     - The count is of lookups already transferred, and every lookup
+       ready comes from registers.
+     - ``ready_from_registers`` passes
+   * - LA-10
+     - The interface says both ports behave the same and gives no rule for
+       when a lookup ready falls.
+     - low
+     - The interface has a table of when each lookup ready falls: the
+       room rule, the port-1 drop for re-lookups and the late-answer drop
+       of either port.
+     - ``port0_ready_rule`` fails: the case was written for a 24-entry
+       queue and store and counts room from them, where the design has 26
+       and 16. Listed in ``signoff/pending``
+   * - LA-11
+     - Text of the old single queue remained in the plan (units, data
+       flow, drain map, direct bit, protocol models, sizes).
+     - low
+     - Changed.
+     - None needed
+
+The reviewer also found that the sizes table gave the ID-table write
+buffer four entries where its section gave six. The table now gives
+seven, the depth that the same change takes to keep every write on seed
+34 (design plan, section ID tables). The reviewer also noted that
+the interface does not say what happens to a lookup that has transferred
+but has no answer when the core reset starts. That gap is older than the
+change and is left as it is.
+
+Two attempts on the way were taken back. Without the re-lookup in place,
+a lookup that finds the store full waits in its queue entry until a hold
+entry frees. It cannot deadlock and saves 125.3 um² in synthesis, but the
+locked random test blocks about 64% of its lookups, so the store is full
+most of the time, and a woken read then waits for other reads' writes:
+both seeds failed with a read released more than 300 cycles after its
+line was clear. A queue of 24 entries with a store of 20 left one seed at
+1,499.5 lookups a kcycle.
