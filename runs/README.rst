@@ -267,6 +267,14 @@ only, so every figure that crosses a macro is an estimate as well.
      - 
      - 38,014 after iteration 0 with glibc (run 025); 37,450 with jemalloc
      - 
+   * - :doc:`032-area-by-unit`
+     - synthesis only: area by unit of release 1.1 and of the lookup admission revision (``make area-units``), the revision's steps and the attempts at 56%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15,491.9 in flat synthesis (release 1.1: 15,504.3)
 
 How the flow runs
 -----------------
