@@ -598,7 +598,9 @@ At 8 banks the fold is the identity, so the stored bank and ``f_0[2:0]``
 XOR to ``addr[2:0]``, and the replay unit compares ``addr[2:0]`` directly.
 Synthesis cannot see this once the bits come from separate registers, and
 the direct compare is worth 73.7 um2 (20,995.7 against 21,069.4 um2 in
-``make synth``).
+``make synth``). The table then has no use for the two fields at 8 banks
+and stores them as zero, which takes 168 flops out of the write buffers
+(20,909.5 um2).
 
 .. table:: ID-table entry
 

@@ -56,7 +56,15 @@ module wct_idtab #(
         .fold0_low (grant_fold)
     );
 
-    assign grant_entry = {grant_addr[15:0], grant_bank, grant_fold, grant_group, grant_loc};
+    // At 8 banks the bank and fold bits always combine to address bits 2:0,
+    // and the replay compare uses those, so the two fields are stored as zero.
+    generate
+        if (HAZARD_BANKS == 8) begin : g_key_low
+            assign grant_entry = {grant_addr[15:0], 6'd0, grant_group, grant_loc};
+        end else begin : g_key_hashed
+            assign grant_entry = {grant_addr[15:0], grant_bank, grant_fold, grant_group, grant_loc};
+        end
+    endgenerate
 
     // Completion read register
     // Channel 0 only ever completes DIMM 0 and 1 and channel 1 DIMM 2 and 3,

@@ -33,6 +33,7 @@ Register file (``u_ring.u_regs``)         164.2        161.6       -2.6
 Total, units kept                         16,461.5     16,254.7    -206.8
 Total, flat synthesis                     15,504.3     15,491.9    -12.4
 Flat synthesis with the macros            21,008.0     20,995.7    -12.3
+Same, last step below                     21,008.0     20,909.5    -98.5
 ========================================  ===========  ==========  ========
 
 The largest units are the overflow CAM (96 lines of 40 bits with a 10-bit
@@ -62,6 +63,8 @@ Seventh ID-table buffer entry, for the write that seed   21,069.4    +142.4
 34 lost
 At 8 banks the removal mask is the one-hot of            20,995.7    -73.7
 address bits 2:0, as synthesis found it before the key
+At 8 banks the ID table stores the bank and fold bits    20,909.5    -86.2
+as zero, since nothing reads them
 =======================================================  ==========  ========
 
 The removal key is the saving at its cause. After a completion reads its
@@ -71,7 +74,8 @@ Each of the 28 buffer entries and each fetch register therefore carried
 24 bits that nobody read, and the replay unit hashed the address again
 for every removal. The last step gives back to synthesis what the stored
 key hid from it: at 8 banks the bank and fold bits always combine to
-address bits 2:0.
+address bits 2:0, and the last one stops storing the two fields there. The
+table by unit above was made before that last step.
 
 Attempts at 56%
 ---------------
@@ -89,7 +93,7 @@ Lookup queue without the re-lookup in place           -125.3 um2        Taken ba
                                                                         300 cycles late
 Lookup queue of 24 and hold store of 20               -91.3 um2         Taken back: one seed at 1,499.5
                                                                         lookups a kcycle
-ID-table slot pointer and 22-bit removal key          -166.9 um2        Kept (table above)
+ID-table slot pointer and 22-bit removal key          -253.1 um2        Kept (table above)
 ====================================================  ================  ===============================
 
 The removal map and drain pick of the banks, the lookup's 128-to-1 map
