@@ -106,10 +106,10 @@ counts must reach 1,024 writes in flight.
 
 What limits the 56% is therefore the size of the structures that the
 specification's rates and the 1,024 writes in flight require, not
-waste in their logic. The gap is about 1,550 um2 of cells at the
-floorplan, nearly 10%, and no change that keeps every function and the
-rates closes it. The start utilization of the revision is measured by the
-floorplan of its routed run (run 033).
+waste in their logic. The floorplan of run 033, on the revision with every
+step above, starts at 61.29% (16,858.4 um2 of cells, release 1.1 61.64%).
+The gap to 56% is about 1,450 um2 of cells at the floorplan, nearly 9%,
+and no change that keeps every function and the rates closes it.
 
 What was not run
 ----------------
