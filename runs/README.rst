@@ -275,6 +275,14 @@ only, so every figure that crosses a macro is an estimate as well.
      - 
      - 
      - 15,491.9 in flat synthesis (release 1.1: 15,504.3)
+   * - :doc:`033-revision-global-route`
+     - ``make global-route`` of commit f489c7d (lookup admission revision) from an empty folder on 13 threads: start utilization 61.29%, setup and hold met at global route, but core_clk insertion 362.0 ps at SS on placement estimates (one branch with two repair buffers), so no detailed routing
+     - +24.66 (global route)
+     - 0
+     - +9.78
+     - 0
+     - 
+     - 23,733
 
 How the flow runs
 -----------------
