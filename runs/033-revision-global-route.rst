@@ -78,10 +78,14 @@ fed directly:
    run 033       clkbuf_5_16_0_clk_regs  30.9   wire8034  16.0   max_length8035  22.9
                  clkbuf_leaf_334_clk_regs  33.8
 
-The leaves behind it hold the ring handshake's core-side flops at the
-south edge (``u_ring.u_handshake.dst_valid`` at 124.8, 8.4 um) and CAM
-and hazard registers, 157 sinks over 350 ps after the clock trees and 78
-after global route. Release 1.1 gained 12 ps from global route to the
+The branch buffer stands at 132.5, 54.3 um, and five of its six leaves
+within 11 um of it. The sixth, ``clkbuf_leaf_334_clk_regs`` with the seven
+core-side flops of the ring handshake (``u_ring.u_handshake.dst_valid`` at
+124.8, 8.4 um), stands at 122.1, 7.8 um near the ring pins on the south
+edge, 47 um below the rest. The repair buffers went in at the branch
+buffer, ahead of the far leaf and three near ones alike, so CAM and
+hazard registers pay for the one far leaf: 157 sinks over 350 ps after
+the clock trees and 78 after global route. Release 1.1 gained 12 ps from global route to the
 routed design, so this tree would end about 374 ps at SS, over the 350 ps
 limit. The tree builder's own balancing inserted 9 delay buffers (26 in
 release 1.1), and the flow's step that takes delay buffers off the
@@ -94,9 +98,9 @@ Decision
 Detailed routing does not start on this database. Timing and congestion
 are better than release 1.1's at the same stage, but the core_clk
 insertion would miss its limit. The next change is in the clock-tree
-stage: the branch buffer must sit near its leaves, or the far leaves must
-hang from a branch that passes them, so that no repair buffer lands on a
-branch wire. It is then judged again from the clock-tree stage, whose
+stage: the ring handshake's leaf must hang from a branch near the south
+edge, so that no repair buffer lands on a branch wire shared with the
+hazard unit's leaves. It is then judged again from the clock-tree stage, whose
 inputs are the only ones that change, and the release run goes on from
 there.
 
