@@ -283,6 +283,14 @@ only, so every figure that crosses a macro is an estimate as well.
      - 0
      - 
      - 23,733
+   * - :doc:`034-far-leaf-probe`
+     - clock trees again on run 033's placement with far leaves hung from a nearer branch buffer: the ring handshake's leaf has no nearer branch at its level, core_clk insertion unchanged at 374.1 ps on placement wires; change taken out
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 How the flow runs
 -----------------
