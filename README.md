@@ -23,8 +23,10 @@ a bounded time for an idle slot (doc/plan.rst, sections Replay and
 Throughput), and the ID tables keep a 22-bit removal key instead of the
 line address. With it the workload gives 1,000.0 writes and 1,500.0
 lookups a kcycle on every one of 40 and of 100 seeds, and synthesis gives
-20,995.7 um2 against release 1.1's 21,008.0. That revision has not been
-routed yet. Open items, in `signoff/pending`: the start utilization
+20,909.5 um2 against release 1.1's 21,008.0. Run 033 took that revision
+through global route from an empty folder: start utilization 61.29%,
+setup and hold met, but one branch of the core_clk tree would put the
+insertion over 350 ps, so it has not been routed yet. Open items, in `signoff/pending`: the start utilization
 against 56%, two lookup cases, reset seeds that meet the testbench's race
 at a reset edge, and the bench rows that name what the bench cannot see.
 `signoff run --release` was not run, since the pending list is not empty.
