@@ -1,5 +1,5 @@
-034 Clock-tree probe: hang the far leaf from a nearer branch
-=============================================================
+034 Clock-tree probes on run 033's placement
+============================================
 
 Run 033's core_clk tree loses 39 ps on one level-5 branch whose wire
 reaches a leaf 47 um away at the south edge (the ring handshake's seven
@@ -22,16 +22,30 @@ repair. No level-5 branch buffer stands near enough to the ring handshake's
 leaf, so that leaf stayed where it was. The one leaf that moved changed
 nothing at the extremes:
 
-==============================  ===========  ===========
-``4_1_cts``, placement wires    Run 033      Probe
-==============================  ===========  ===========
-core_clk insertion at SS        374.1 ps     374.1 ps
-core_clk skew                   70.4 ps      70.4 ps
-Sinks over 350 ps               157          157
-==============================  ===========  ===========
+==============================  ===========  ==============  ===================
+``4_1_cts``, placement wires    Run 033      Far-leaf probe  Wire limit 80 um
+==============================  ===========  ==============  ===================
+core_clk insertion at SS        374.1 ps     374.1 ps        368.4 ps
+core_clk skew                   70.4 ps      70.4 ps         64.7 ps
+Sinks over 350 ps               157          157             181
+==============================  ===========  ==============  ===================
 
 The probe was stopped after ``4_1_cts``, and the change was taken out of
-the flow. What the next attempt must do follows from it: the far leaf has
-no nearer branch at its level, so it needs a path of its own from higher
-in the tree, or the repair must buffer only the far leaf's wire and not
-the branch wire that the near leaves share.
+the flow.
+
+A second probe on the same placement raised the flow's
+``repair_clock_nets -max_wire_length`` after the tree builder from 60 to
+80 um, which still puts one repeater on the 108 um port wire that the
+limit was chosen for (run 009) but none on a 57 um branch wire such as
+release 1.1's own ring handshake leaf. The insertion fell only to 368.4
+ps, with 181 sinks over 350 ps and 64.7 ps of skew, so the branch is not
+the whole cause. The ungated registers of the core tree are later as a
+whole than in release 1.1 (327.4 to 360.0 ps against 320.8 to 349.6 ps
+before the port repeater), and the core root's mux alone takes 55.6 ps
+with 7.0 fF of load against 48.9 ps with 3.9 fF in release 1.1. That
+probe was stopped after ``4_1_cts`` as well and not kept.
+
+The next attempt starts from the tree as a whole: what loads the core
+root's mux with 3.1 fF more than in release 1.1, why the builder inserted
+9 delay buffers against 26, and only then the far leaf, which has no
+nearer branch at its level.

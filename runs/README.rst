@@ -284,7 +284,7 @@ only, so every figure that crosses a macro is an estimate as well.
      - 
      - 23,733
    * - :doc:`034-far-leaf-probe`
-     - clock trees again on run 033's placement with far leaves hung from a nearer branch buffer: the ring handshake's leaf has no nearer branch at its level, core_clk insertion unchanged at 374.1 ps on placement wires; change taken out
+     - clock trees again on run 033's placement, twice: far leaves hung from a nearer branch buffer (374.1 ps, unchanged) and the tree's wire limit at 80 um (368.4 ps, 181 sinks over 350); the core tree is later as a whole, both changes taken out
      - 
      - 
      - 
