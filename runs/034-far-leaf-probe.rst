@@ -45,7 +45,10 @@ before the port repeater), and the core root's mux alone takes 55.6 ps
 with 7.0 fF of load against 48.9 ps with 3.9 fF in release 1.1. That
 probe was stopped after ``4_1_cts`` as well and not kept.
 
-The next attempt starts from the tree as a whole: what loads the core
-root's mux with 3.1 fF more than in release 1.1, why the builder inserted
-9 delay buffers against 26, and only then the far leaf, which has no
-nearer branch at its level.
+The extra load on the mux is found: of its two loads, the ungated root
+buffer stands beside it in both runs (109.6, 80.5 um), but the gated
+tree's root buffer ``clkbuf_0_clk`` stands 28 um away at 123.4, 66.4 um,
+where release 1.1 had it 10 um away at 107.5, 70.2 um. The next attempt
+starts from the tree as a whole: that root buffer beside the mux, then
+why the builder inserted 9 delay buffers against 26, and only then the
+far leaf, which has no nearer branch at its level.
