@@ -12,24 +12,24 @@ module wct_sched_if (
 
     // Write port
     input  wire        sch_wr_valid,
-    output reg  [3:0]  sch_wr_ready,
+    output wire [3:0]  sch_wr_ready,
     input  wire [39:0] sch_wr_addr,
     input  wire [1:0]  sch_wr_dimm,
     input  wire [4:0]  sch_wr_group,
 
     // Lookup ports
     input  wire        sch_lk0_valid,
-    output reg         sch_lk0_ready,
+    output wire        sch_lk0_ready,
     input  wire [39:0] sch_lk0_addr,
     input  wire [5:0]  sch_lk0_tag,
     input  wire        sch_lk1_valid,
-    output reg         sch_lk1_ready,
+    output wire        sch_lk1_ready,
     input  wire [39:0] sch_lk1_addr,
     input  wire [5:0]  sch_lk1_tag,
 
     // Flush port
     input  wire        sch_fl_valid,
-    output reg  [3:0]  sch_fl_ready,
+    output wire [3:0]  sch_fl_ready,
     input  wire [1:0]  sch_fl_dimm,
     input  wire [4:0]  sch_fl_group,
     input  wire        sch_fl_persist,
@@ -153,18 +153,31 @@ module wct_sched_if (
     end
 
     // Ready flops
+    reg [3:0] wr_ready_q;
+    reg [3:0] fl_ready_q;
+    reg       lk0_ready_q;
+    reg       lk1_ready_q;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            sch_wr_ready <= 4'b0;
-            sch_fl_ready <= 4'b0;
-            sch_lk0_ready <= 1'b0;
-            sch_lk1_ready <= 1'b0;
+            wr_ready_q <= 4'b0;
+            fl_ready_q <= 4'b0;
+            lk0_ready_q <= 1'b0;
+            lk1_ready_q <= 1'b0;
         end else begin
-            sch_wr_ready <= wr_ready_next;
-            sch_fl_ready <= fl_ready_next;
-            sch_lk0_ready <= swept && lk0_room;
-            sch_lk1_ready <= swept && lk1_room;
+            wr_ready_q <= wr_ready_next;
+            fl_ready_q <= fl_ready_next;
+            lk0_ready_q <= swept && lk0_room;
+            lk1_ready_q <= swept && lk1_room;
         end
     end
+
+    // The synchronous reset reaches the ready flops only at the edge after
+    // the pin, so the readies are also gated by the synchronizer output,
+    // which falls with the pin. No transfer is then taken on that edge.
+    assign sch_wr_ready = wr_ready_q & {4{rst_n}};
+    assign sch_fl_ready = fl_ready_q & {4{rst_n}};
+    assign sch_lk0_ready = lk0_ready_q & rst_n;
+    assign sch_lk1_ready = lk1_ready_q & rst_n;
 
 endmodule
