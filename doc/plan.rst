@@ -329,6 +329,17 @@ such a run about once in 10^9 cycles. The first limit of 7 came about once
 in 16,000 and closed the port on 6 of 40 seeds of the workload run, each
 time costing a write that the port never makes up.
 
+Slot reads of new lookups and re-lookups also win a bank over the spare
+paths, so a port that reads one bank in every cycle, or a crowd of woken
+re-lookups of one line, would hold a waiting read there forever. Each bank
+therefore counts the cycles in which reads wait for it and no spare-path
+read reaches it. At sixteen, both lookup readies fall and the stage
+register holds its re-lookup until a spare path reads that bank. The slot
+reads of lookups already transferred still go out, so the six-cycle bound
+of conflict-free lookups holds. Under the sustained workload and the
+saturation bench the count never reaches sixteen, because a waiting bank
+is free in about half of the cycles.
+
 Each entry has a ``direct`` bit that stays set when both of its reads left
 from its slot in the cycle after it started. Only such entries take the
 fixed answer cycle that keeps the six-cycle bound. The bit used to be
@@ -360,8 +371,10 @@ squared (0.053), and 0.053 x 1,024 is 54 lines.
 
 The write port is ready only while the CAM can take all the inserts still
 in the bank pipelines, up to 8. With 82 + 8 = 90 entries at the worst
-point seen, we use 96 entries, each holding a line address and a 10-bit
-copy count. A hot line takes one entry however many copies it has. The
+point seen, we use 96 entries, each holding a line address and an 11-bit
+copy count. A hot line takes one entry however many copies it has, and
+one line can have 1,024 granted writes and 32 queued ones inserted at
+once, so the count must reach 1,056. The
 high-water mark is kept in ``CAM_HIGH``.
 
 Throughput
@@ -1244,7 +1257,7 @@ Structure                   Size
 ==========================  ====================================================
 Hazard banks                8 ``fakeregfile_128x64`` (6 to 8 by
                             ``HAZARD_BANKS``), 128 sets of two 32-bit ways
-Overflow CAM                96 entries, line address and 10-bit copy count
+Overflow CAM                96 entries, line address and 11-bit copy count
 Lookup queue                26 entries
 Hold store                  16 entries, blocked lookups
 Stage register              1 re-lookup out of the hold store

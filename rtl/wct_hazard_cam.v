@@ -124,11 +124,11 @@ module wct_hazard_cam (
     generate
         for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
             reg  [39:0] line;
-            reg  [9:0]  count;
+            reg  [10:0] count;
             wire        add;
             wire        take0;
             wire        take1;
-            reg  [9:0]  delta;
+            reg  [10:0] delta;
 
             assign valid[e]  = |count;
             assign match0[e] = valid[e] && (line == search0_addr);
@@ -142,20 +142,20 @@ module wct_hazard_cam (
             // never wrap a count.
             always @(*) begin
                 case ({add, take0, take1})
-                    3'b100:  delta = 10'd1;
-                    3'b010:  delta = 10'h3ff;
-                    3'b001:  delta = 10'h3ff;
-                    3'b011:  delta = (count == 10'd1) ? 10'h3ff : 10'h3fe;
-                    3'b111:  delta = 10'h3ff;
-                    default: delta = 10'd0;
+                    3'b100:  delta = 11'd1;
+                    3'b010:  delta = 11'h7ff;
+                    3'b001:  delta = 11'h7ff;
+                    3'b011:  delta = (count == 11'd1) ? 11'h7ff : 11'h7fe;
+                    3'b111:  delta = 11'h7ff;
+                    default: delta = 11'd0;
                 endcase
             end
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    count <= 10'd0;
+                    count <= 11'd0;
                 end else if (allocate && first_free[e]) begin
-                    count <= 10'd1;
+                    count <= 11'd1;
                 end else begin
                     count <= count + delta;
                 end
