@@ -127,19 +127,26 @@ module wct_ring_node (
 
     // READ data for FETCH
     // A READ lost to a core reset never finishes, so any later start clears
-    // the READ in flight and a WRITE done is never taken for READ data.
+    // the READ in flight and a WRITE done is never taken for READ data. The
+    // old data is dropped as soon as a READ is accepted, because a FETCH
+    // header can follow two cycles behind the READ header, before the access
+    // reaches the handshake.
+    wire read_start = access_start & (opcode == OP_READ);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             read_in_flight <= 1'b0;
             read_ready <= 1'b0;
-        end else if (access_valid) begin
-            read_in_flight <= ~access_write;
-            if (!access_write) begin
+        end else begin
+            if (access_valid) begin
+                read_in_flight <= ~access_write;
+            end else if (access_done && read_in_flight) begin
+                read_in_flight <= 1'b0;
+                read_ready <= 1'b1;
+            end
+            if (read_start) begin
                 read_ready <= 1'b0;
             end
-        end else if (access_done && read_in_flight) begin
-            read_in_flight <= 1'b0;
-            read_ready <= 1'b1;
         end
     end
 
