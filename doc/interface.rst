@@ -319,6 +319,17 @@ can stay on the port and transfer when ready returns.
        answers of conflict-free lookups for sixteen cycles in a row
      - that port
      - one cycle
+   * - A bank read that met a conflict has waited sixteen cycles in a row
+       with no spare-path read reaching its bank, for example while the
+       other port or re-lookups keep that bank busy
+     - both
+     - until a spare-path read reaches that bank
+
+A read that meets a bank conflict waits for a spare read path. Inserts can
+take its bank for at most 15 cycles in a row, after which the write readies
+fall until the inserts already transferred have passed. Slot reads of later
+lookups and re-lookups can take it for at most 16 cycles, after which both
+lookup readies fall and re-lookups wait, as the table gives.
 
 A blocked read is held by the tracker. Exactly one ``sch_rel_valid`` with
 the port and tag of the read follows every ``block``, once no write that

@@ -380,6 +380,8 @@ module wct_replay #(
     endgenerate
 
     // Bank read ports
+    wire [BANKS-1:0] path_sent;
+
     generate
         for (b = 0; b < BANKS; b = b + 1) begin : g_port
             localparam G = b / 4;
@@ -395,6 +397,7 @@ module wct_replay #(
             assign slot0_high = slot0_read[2*b+1];
             assign slot1_high = slot1_read[2*b+1];
 
+            assign path_sent[b]         = path_here;
             assign read_valid[b]        = path_here || slot0_go || slot1_go;
             assign read_set[7*b +: 7]   = slot0_go ? slot_set[0][slot0_high] :
                                           slot1_go ? slot_set[1][slot1_high] : path_key[G][6:0];
@@ -932,6 +935,35 @@ module wct_replay #(
         end
     endgenerate
 
+    // Slot reads of new lookups and re-lookups always win a bank over the
+    // spare paths, so a port that keeps one bank busy would hold a waiting
+    // read forever. After sixteen cycles in which reads wait for a bank and
+    // no path read goes to it, both lookup ports drop their readies and the
+    // stage register holds its re-lookup, until a path read reaches the bank.
+    wire [BANKS-1:0] bank_starved;
+
+    generate
+        for (b = 0; b < BANKS; b = b + 1) begin : g_bank_wait
+            reg [3:0] bank_wait;
+
+            assign bank_starved[b] = (bank_wait == 4'd15);
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    bank_wait <= 4'd0;
+                end else if (read_want[b] && !path_sent[b]) begin
+                    if (!bank_starved[b]) begin
+                        bank_wait <= bank_wait + 4'd1;
+                    end
+                end else begin
+                    bank_wait <= 4'd0;
+                end
+            end
+        end
+    endgenerate
+
+    wire starving = |bank_starved;
+
     // A re-lookup that has waited eight cycles for an idle slot drops port 1
     // for one cycle, which leaves a slot idle three cycles later. At 75%
     // offers on each port a re-lookup sees no idle slot for eight cycles once
@@ -956,7 +988,7 @@ module wct_replay #(
         end else begin
             // A re-lookup out of the store takes a queue entry, so it goes
             // out only while one is sure to be free.
-            stage_valid  <= stage_next && (stage_next_main || (free_count > new_count));
+            stage_valid  <= stage_next && !starving && (stage_next_main || (free_count > new_count));
             stage_behind <= stage_next && (stage_behind || stage_late);
             if (stage_waiting) begin
                 stage_wait <= stage_wait + 3'd1;
@@ -965,8 +997,8 @@ module wct_replay #(
             end else begin
                 stage_wait <= 3'd0;
             end
-            lk0_room <= room && !answer_drop[0];
-            lk1_room <= room && !stage_late && !answer_drop[1];
+            lk0_room <= room && !starving && !answer_drop[0];
+            lk1_room <= room && !starving && !stage_late && !answer_drop[1];
         end
     end
 
