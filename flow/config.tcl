@@ -67,8 +67,6 @@ set port_buffer {BUFx2_ASAP7_75t_L A Y}
 # Floorplan
 # The outline was fixed at RTL freeze, from 56% utilization at 1.4:1 on the
 # frozen netlist, and no longer follows the synthesized area.
-set target_utilization 0.56
-set aspect_ratio 1.4
 set core_margin 2.16
 set die_width 220.32
 set die_height 157.68

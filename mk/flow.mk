@@ -36,7 +36,7 @@ define flow_run
 	@$(1) > $(FLOW_LOGS)/$(2).log 2>&1 || { rm -f $@; tail -n 40 $(FLOW_LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: synth area-units floorplan place ci-checks ci-flow check-floorplan picture picture-final picture-congestion picture-floorplan vt-share early cts global-route route finish eco vt-swap flow-clean FORCE
+.PHONY: synth area-units floorplan place ci-checks ci-flow check-floorplan check-floorplan-selftest picture picture-final picture-congestion picture-floorplan vt-share early cts global-route route finish eco vt-swap flow-clean FORCE
 FORCE:
 
 # Synthesis
@@ -200,11 +200,33 @@ ci-checks: $(FLOW_DIR)/3_1_place_gp.odb
 	$(call flow_run,$(FLOW_OPENROAD) flow/ci_checks.tcl,ci_checks)
 	@grep -h "ci checks:" $(FLOW_LOGS)/ci_checks.log
 
-ci-flow: ci-checks check-floorplan
+ci-flow: ci-checks check-floorplan check-floorplan-selftest
 
 check-floorplan: $(FLOW_DIR)/3_place.odb
 	$(call flow_run,$(FLOW_OPENROAD) scripts/check_floorplan.tcl,check_floorplan)
 	@grep -h "check_floorplan:" $(FLOW_LOGS)/check_floorplan.log
+
+# The start utilization check must fail on a pending list whose figure is
+# below the measured one, and on a list without the row (56%).
+FLOORPLAN_SELFTEST := $(FLOW_DIR)/check_floorplan_selftest
+check-floorplan-selftest: $(FLOW_DIR)/2_floorplan.odb
+	@mkdir -p $(FLOORPLAN_SELFTEST)
+	@grep -q '^start-utilization .*start utilization of [0-9.]*%' signoff/pending \
+		|| { echo "FAIL  no start-utilization row with a figure in signoff/pending"; exit 1; }
+	@awk '/^start-utilization / { sub(/start utilization of [0-9.]+%/, "start utilization of 50.00%") } { print }' \
+		signoff/pending > $(FLOORPLAN_SELFTEST)/pending_lower
+	@grep -v '^start-utilization ' signoff/pending > $(FLOORPLAN_SELFTEST)/pending_without
+	@for case in lower without; do \
+		log=$(FLOORPLAN_SELFTEST)/$$case.log; \
+		if WCT_CHECK_START_ONLY=1 WCT_PENDING=$(FLOORPLAN_SELFTEST)/pending_$$case \
+			$(FLOW_OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1; then \
+			echo "FAIL  start utilization check passed on the $$case pending list"; exit 1; \
+		elif grep -q '^FAIL  start utilization' $$log; then \
+			echo "pass  start utilization check fails on the $$case pending list: $$(grep -m1 '^FAIL  start' $$log)"; \
+		else \
+			echo "FAIL  start utilization check stopped for another reason on the $$case pending list"; tail -5 $$log; exit 1; \
+		fi; \
+	done
 
 # Layout pictures of the placed design and of the final wires
 picture: $(FLOW_DIR)/3_place.odb

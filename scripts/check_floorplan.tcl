@@ -37,15 +37,47 @@ proc cell_areas {block} {
     return [list $cells $macros]
 }
 
-# Settings of the flow
-check {$target_utilization == 0.56} "floorplan utilization target is 56% ($target_utilization)"
-check {abs($aspect_ratio - 1.4) < 1e-6} "aspect ratio target is 1.4 ($aspect_ratio)"
+# Routing layers of the flow
 regexp {^M(\d+)-M(\d+)$} $signal_layers -> low_layer high_layer
 check {$high_layer <= 7} "signal routing layers $signal_layers end at M7 or below"
 regexp {^M(\d+)-M(\d+)$} $clock_layers -> low_layer high_layer
 check {$high_layer <= 7} "clock routing layers $clock_layers end at M7 or below"
 
 # Start utilization, from the floorplan database
+# The specification's 56% holds unless signoff/pending lists the miss, and
+# then the figure listed there holds, so that any growth fails.
+set start_limit 56.0
+set pending_file [file join $root signoff pending]
+if {[info exists ::env(WCT_PENDING)]} {
+    set pending_file $::env(WCT_PENDING)
+}
+set listed ""
+if {![file exists $pending_file]} {
+    check 0 "pending list $pending_file exists"
+} else {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^start-utilization\s} $line]} {
+            if {![regexp {start utilization of ([0-9]+\.[0-9]+)%} $line -> listed]} {
+                set listed unreadable
+            }
+        }
+    }
+    close $handle
+}
+
+proc check_start_utilization {start} {
+    global start_limit listed
+    if {$listed eq "unreadable"} {
+        check 0 "the start-utilization row of the pending list gives its figure"
+    } elseif {$listed eq ""} {
+        check {$start <= $start_limit} [format "start utilization %.2f%% of the core outside the macros, at most %.0f%%" $start $start_limit]
+    } else {
+        puts [format "miss  start utilization %.2f%% against the specification's %.0f%%, listed in the pending list at %.2f%%" $start $start_limit $listed]
+        check {round($start * 100) <= round($listed * 100)} [format "start utilization %.2f%%, at most the listed %.2f%%" $start $listed]
+    }
+}
+
 if {![file exists $floorplan]} {
     check 0 "floorplan database $floorplan exists"
 } else {
@@ -56,10 +88,7 @@ if {![file exists $floorplan]} {
     set core [$start_block getCoreArea]
     set free [expr {[$core dx] * double([$core dy]) - $macros}]
     set start [expr {100.0 * $cells / $free}]
-    # The 56% start target sized the outline at RTL freeze (55.4% then).
-    # Later RTL changes fill the frozen outline further, so the figure is
-    # reported here and not held to 56%.
-    puts [format "info  start utilization %.1f%% of the core outside the macros on the frozen outline" $start]
+    check_start_utilization $start
     set die [$start_block getDieArea]
     set dbu [expr {double([$start_block getDbUnitsPerMicron])}]
     set outline [format "die %.2f x %.2f um, core %.2f x %.2f um at %.2f, %.2f" \
@@ -68,6 +97,14 @@ if {![file exists $floorplan]} {
     set frozen [format "die %.2f x %.2f um, core %.2f x %.2f um at %.2f, %.2f" \
         $die_width $die_height $core_width $core_height $core_margin $core_margin]
     check {$outline eq $frozen && $frozen eq "die 220.32 x 157.68 um, core 216.00 x 153.36 um at 2.16, 2.16"} "frozen outline: $outline"
+    set aspect [expr {[$die dx] / double([$die dy])}]
+    check {abs($aspect - 1.4) <= 0.014} [format "die aspect ratio %.3f, 1.4 within 1%%" $aspect]
+}
+
+# The self-test of the start utilization stops here
+if {[info exists ::env(WCT_CHECK_START_ONLY)]} {
+    puts "check_floorplan: $failures failed"
+    exit [expr {$failures > 0}]
 }
 
 read_db $placed
