@@ -422,13 +422,11 @@ drain. A word carries up to three independent fields.
      - none
      - ignored
 
-Each field is checked on its own. A field that fails a check is dropped,
-counted in ``DROPPED`` and sets its bit in ``ERROR``, and the other fields
-of the word are still used. A credit return above the limit is the one
-exception: it is applied up to the limit, sets its ``ERROR`` bit and is not
-counted in ``DROPPED``. Words presented while ``dfi_rst_n`` or ``core_rst_n``
-is asserted are lost without a flag beyond the one that the reset itself
-sets.
+Each field is checked on its own. A field is dropped at the first check
+that it fails, and only that check's bit is set. A dropped field is counted
+in ``DROPPED``, and the other fields of the word are still used. A credit
+return above the limit is the one exception. It is applied up to the
+limit, sets its ``ERROR`` bit and is not counted in ``DROPPED``.
 
 .. list-table:: Response checks, in order
    :header-rows: 1
@@ -458,6 +456,10 @@ A returned credit that is registered in the core domain on one edge can
 grant a write on the next. A credit return and a grant of one DIMM in one
 cycle both take effect.
 
+Words presented while ``dfi_rst_n`` or ``core_rst_n`` is asserted, or at
+the first two ``dfi_clk`` edges after both are high again, are lost
+without a flag beyond the one that the reset itself sets.
+
 Registers
 ---------
 
@@ -485,7 +487,7 @@ A core reset clears it. A ring reset alone leaves it as it is.
    * - 0x002
      - ``STATUS``
      - RO
-     - 0
+     - 0x0F00
      - [3:0] online, [7:4] enable, [11:8] every credit home, [12] sweep
        done
    * - 0x004 to 0x007
@@ -588,8 +590,8 @@ dropped.
 
 A limit write takes effect only while the DIMM is disabled and every credit
 is home (the credit count equals the limit). It then sets both the limit
-and the count to the new value. Any other limit write, and any value above
-256, is ignored and sets ``ERROR`` bit 5. Outstanding credits therefore
+and the count to the new value. Any other limit write, and any written word
+above 256, is ignored and sets ``ERROR`` bit 5. Outstanding credits therefore
 never exceed the limit in force.
 
 After a core reset the tracker has forgotten every write in flight. A DIMM
