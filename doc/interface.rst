@@ -615,7 +615,8 @@ changes only ENUM frames and the frames that are addressed to it.
    * - Bits
      - Field
    * - 31:28
-     - opcode: 1 ENUM, 2 WRITE, 3 READ, 4 FETCH
+     - opcode: 1 ENUM, 2 WRITE, 3 READ, 4 FETCH. Other opcodes are
+       forwarded unchanged.
    * - 27:20
      - node address
    * - 19
@@ -627,19 +628,25 @@ changes only ENUM frames and the frames that are addressed to it.
    * - 11:0
      - register word address
 
-During a ring reset ``ring_out_valid`` is low. After a ring reset the node
-has no address and forwards every frame unchanged except ENUM. On ENUM it
-takes the header's node address as its own and forwards the frame with that address plus one, so the next node
+``ring_out_valid`` is low from the second ``ring_clk`` edge of a ring
+reset. After a ring reset the ring master sends its first word at the third
+``ring_clk`` edge after the release or later, because the node ignores the
+words at the first two. The node then has no address and forwards every
+frame unchanged except ENUM. On ENUM it takes the header's node address as
+its own and forwards the frame with that address plus one, so the next node
 takes the next address. A later ENUM replaces the address.
 
 A WRITE or READ addressed to the node starts a register access through the
 handshake to the core domain, and the node sets done in the forwarded
 header. If an earlier access is still in progress the node sets busy
 instead and the frame has no effect. The data of a READ is returned by a
-later FETCH to the node: if the read has finished, the node puts the
-register value in the payload and sets done, otherwise it sets busy. An
-access takes under 60 ns, so a FETCH sent 8 ring cycles after its READ
-finds the data.
+later FETCH to the node. If the read has finished, the node puts the
+register value in the payload and sets done, and otherwise it sets busy.
+
+An access takes under 60 ns, so a FETCH sent 8 ring cycles after its READ
+finds the data. A FETCH answers busy until a READ has finished since the
+last ring reset. A READ cut by a core reset never finishes, so the master
+sends the READ again.
 
 Resets
 ------
