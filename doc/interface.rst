@@ -305,9 +305,11 @@ can stay on the port and transfer when ready returns.
      - Length
    * - The tracker's lookup queue has fewer free entries than seven plus
        the lookups already transferred that take an entry at the next
-       edge. This needs at least 18 of its 26 entries in use, by lookups
-       waiting for a bank or by blocked reads beyond the 16 that the
-       tracker's hold store keeps.
+       edge. This needs at least 18 of its 26 entries in use. They are
+       used by lookups between transfer and answer (ten when both ports
+       take a lookup in every cycle), by lookups waiting for a bank, and
+       by blocked reads that are not in the tracker's hold store, which
+       keeps 16 and takes in one a cycle.
      - both
      - until entries free
    * - A re-lookup of a woken blocked read has waited eight cycles for a
