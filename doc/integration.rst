@@ -215,11 +215,13 @@ is released the block clears its macros for 128 core cycles and then sets
 happen in the first cycle in which its ready is high.
 
 A core reset forgets the writes in flight and the blocked reads, and takes
-the four DIMMs offline. A ``dfi`` reset alone loses the response words
-in the FIFOs, so the writes that they would have completed stay in flight
-until the next core reset. It should only be used together with a core
-reset or in error recovery. A ring reset alone clears the node address,
-and that copy must be enumerated again.
+the four DIMMs offline. A ``dfi`` reset alone loses the response words in
+the FIFOs. The writes that they would have completed stay in flight, with
+their blocked reads, credits and flush or persist requests, until the next
+core reset (interface specification, section Resets). A core reset must
+therefore follow a ``dfi`` reset alone before normal traffic resumes. A
+ring reset alone clears the node address, and that copy must be
+enumerated again.
 
 Ring enumeration
 ----------------

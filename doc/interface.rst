@@ -684,12 +684,17 @@ reset or the sweep. A write, lookup or request may transfer in the first
 cycle in which its ready is high.
 
 A core reset alone forgets every write in flight and every blocked read,
-and produces no release or completion for them. A ``dfi`` reset alone drops
-the response words in the FIFOs and sets ``ERROR`` bit 8. The writes that
-those words would have completed stay in flight until a core reset. A ring
-reset alone restarts the ring node, which must be enumerated again. A
-register access in progress when a ring or core reset starts may or may
-not take effect.
+and produces no release or completion for them. A ring reset alone
+restarts the ring node, which must be enumerated again. A register access
+in progress when a ring or core reset starts may or may not take effect.
+
+A ``dfi`` reset alone drops the response words in the FIFOs and sets
+``ERROR`` bit 8. The writes that those words would have completed stay in
+flight until a core reset. Reads of their lines stay blocked, and enough
+held reads close both lookup ports. Credits that were returned in the lost
+words stay out, so the DIMM's credits never come home and its limit cannot
+be written. Requests that cover those writes never complete. A core reset
+must therefore follow a ``dfi`` reset alone before normal traffic resumes.
 
 Throughput
 ----------
