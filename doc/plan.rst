@@ -703,7 +703,7 @@ um2.
 Ring node and registers
 -----------------------
 
-The ring node runs on ``ring_clk``, forwards each ring word one cycle
+The ring node runs on ``ring_clk``, forwards each ring word two cycles
 later and acts on the frames addressed to it (interface specification,
 section Ring node). The register file, with the DIMM enables, credit
 limits, error flags and event counters, lives in the core domain. It is
