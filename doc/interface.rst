@@ -305,9 +305,11 @@ can stay on the port and transfer when ready returns.
      - Length
    * - The tracker's lookup queue has fewer free entries than seven plus
        the lookups already transferred that take an entry at the next
-       edge. This needs at least 18 of its 26 entries in use, by lookups
-       waiting for a bank or by blocked reads beyond the 16 that the
-       tracker's hold store keeps.
+       edge. This needs at least 18 of its 26 entries in use. They are
+       used by lookups between transfer and answer (ten when both ports
+       take a lookup in every cycle), by lookups waiting for a bank, and
+       by blocked reads that are not in the tracker's hold store, which
+       keeps 16 and takes in one a cycle.
      - both
      - until entries free
    * - A re-lookup of a woken blocked read has waited eight cycles for a
@@ -433,13 +435,11 @@ drain. A word carries up to three independent fields.
      - none
      - ignored
 
-Each field is checked on its own. A field that fails a check is dropped,
-counted in ``DROPPED`` and sets its bit in ``ERROR``, and the other fields
-of the word are still used. A credit return above the limit is the one
-exception: it is applied up to the limit, sets its ``ERROR`` bit and is not
-counted in ``DROPPED``. Words presented while ``dfi_rst_n`` or ``core_rst_n``
-is asserted are lost without a flag beyond the one that the reset itself
-sets.
+Each field is checked on its own. A field is dropped at the first check
+that it fails, and only that check's bit is set. A dropped field is counted
+in ``DROPPED``, and the other fields of the word are still used. A credit
+return above the limit is the one exception. It is applied up to the
+limit, sets its ``ERROR`` bit and is not counted in ``DROPPED``.
 
 .. list-table:: Response checks, in order
    :header-rows: 1
@@ -469,6 +469,10 @@ A returned credit that is registered in the core domain on one edge can
 grant a write on the next. A credit return and a grant of one DIMM in one
 cycle both take effect.
 
+Words presented while ``dfi_rst_n`` or ``core_rst_n`` is asserted, or at
+the first two ``dfi_clk`` edges after both are high again, are lost
+without a flag beyond the one that the reset itself sets.
+
 Registers
 ---------
 
@@ -496,7 +500,7 @@ A core reset clears it. A ring reset alone leaves it as it is.
    * - 0x002
      - ``STATUS``
      - RO
-     - 0
+     - 0x0F00
      - [3:0] online, [7:4] enable, [11:8] every credit home, [12] sweep
        done
    * - 0x004 to 0x007
@@ -599,8 +603,8 @@ dropped.
 
 A limit write takes effect only while the DIMM is disabled and every credit
 is home (the credit count equals the limit). It then sets both the limit
-and the count to the new value. Any other limit write, and any value above
-256, is ignored and sets ``ERROR`` bit 5. Outstanding credits therefore
+and the count to the new value. Any other limit write, and any written word
+above 256, is ignored and sets ``ERROR`` bit 5. Outstanding credits therefore
 never exceed the limit in force.
 
 After a core reset the tracker has forgotten every write in flight. A DIMM
@@ -624,7 +628,8 @@ changes only ENUM frames and the frames that are addressed to it.
    * - Bits
      - Field
    * - 31:28
-     - opcode: 1 ENUM, 2 WRITE, 3 READ, 4 FETCH
+     - opcode: 1 ENUM, 2 WRITE, 3 READ, 4 FETCH. Other opcodes are
+       forwarded unchanged.
    * - 27:20
      - node address
    * - 19
@@ -636,19 +641,25 @@ changes only ENUM frames and the frames that are addressed to it.
    * - 11:0
      - register word address
 
-During a ring reset ``ring_out_valid`` is low. After a ring reset the node
-has no address and forwards every frame unchanged except ENUM. On ENUM it
-takes the header's node address as its own and forwards the frame with that address plus one, so the next node
+``ring_out_valid`` is low from the second ``ring_clk`` edge of a ring
+reset. After a ring reset the ring master sends its first word at the third
+``ring_clk`` edge after the release or later, because the node ignores the
+words at the first two. The node then has no address and forwards every
+frame unchanged except ENUM. On ENUM it takes the header's node address as
+its own and forwards the frame with that address plus one, so the next node
 takes the next address. A later ENUM replaces the address.
 
 A WRITE or READ addressed to the node starts a register access through the
 handshake to the core domain, and the node sets done in the forwarded
 header. If an earlier access is still in progress the node sets busy
 instead and the frame has no effect. The data of a READ is returned by a
-later FETCH to the node: if the read has finished, the node puts the
-register value in the payload and sets done, otherwise it sets busy. An
-access takes under 60 ns, so a FETCH sent 8 ring cycles after its READ
-finds the data.
+later FETCH to the node. If the read has finished, the node puts the
+register value in the payload and sets done, and otherwise it sets busy.
+
+An access takes under 60 ns, so a FETCH sent 8 ring cycles after its READ
+finds the data. A FETCH answers busy until a READ has finished since the
+last ring reset. A READ cut by a core reset never finishes, so the master
+sends the READ again.
 
 Resets
 ------
@@ -684,12 +695,17 @@ reset or the sweep. A write, lookup or request may transfer in the first
 cycle in which its ready is high.
 
 A core reset alone forgets every write in flight and every blocked read,
-and produces no release or completion for them. A ``dfi`` reset alone drops
-the response words in the FIFOs and sets ``ERROR`` bit 8. The writes that
-those words would have completed stay in flight until a core reset. A ring
-reset alone restarts the ring node, which must be enumerated again. A
-register access in progress when a ring or core reset starts may or may
-not take effect.
+and produces no release or completion for them. A ring reset alone
+restarts the ring node, which must be enumerated again. A register access
+in progress when a ring or core reset starts may or may not take effect.
+
+A ``dfi`` reset alone drops the response words in the FIFOs and sets
+``ERROR`` bit 8. The writes that those words would have completed stay in
+flight until a core reset. Reads of their lines stay blocked, and enough
+held reads close both lookup ports. Credits that were returned in the lost
+words stay out, so the DIMM's credits never come home and its limit cannot
+be written. Requests that cover those writes never complete. A core reset
+must therefore follow a ``dfi`` reset alone before normal traffic resumes.
 
 Throughput
 ----------
