@@ -71,7 +71,7 @@ Every functional clock is within the specification's 350 ps at SS. In
 scan shift ``scan_clk`` reaches the latest flop after 337.1 ps at SS
 and 220.9 ps at FF, with 71.8 ps of skew at SS, measured on the same
 database (release 1.0: 399.8 ps at SS, over the limit). The skew
-plan's achieved figures are in :doc:`skew_plan`. The Liberty views give the
+plan's achieved figures are in the document Skew plan, achieved figures. The Liberty views give the
 same trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
 clock pin, without on-chip variation (see Hand-off views).
 

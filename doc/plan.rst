@@ -927,7 +927,8 @@ its latest flop after 337.1 ps at SS (399.8 ps in run 027), with 71.8 ps
 of skew, and ``core_clk`` after 343.5 ps. A BUFx16f at the pin for the
 core root's scan side at the clock-tree stage had been tried before
 (runs 028 and 029) and taken back, since the global route that followed
-read setup 32.8 ps worse. :doc:`skew_plan` gives every achieved figure.
+read setup 32.8 ps worse. The document Skew plan, achieved figures gives
+every achieved figure.
 
 The ``dfi_clk`` tree (about 950 registers) and the ``ring_clk`` tree
 (about 210) take about 220 and 160 ps at SS and need no budget of their
