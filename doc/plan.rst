@@ -11,9 +11,11 @@ scheduler when a write group has been flushed or persisted. The chip has
 six controllers, so the block is hardened once on ASAP7 and placed six
 times. Everything below is per copy.
 
-The block is one flat level with top module ``wct``. At about 50,000 cells
-a flat run to GDS is short, and the read-modify-write loops through the
-macros are the paths we most want the tools to see whole. What is seen at
+The block is one flat level with top module ``wct``. Synthesis gives
+111,221 cells (run 035), against about 50,000 in the specification. A flat
+run to GDS takes a few hours at that size, and we keep the block flat
+because the read-modify-write loops through the macros are the paths we
+most want the tools to see whole. What is seen at
 the ports and registers is defined in the interface specification, and
 this plan does not repeat it.
 
@@ -1247,7 +1249,8 @@ Hold buffers                       under 10% of standard-cell area
 SLVT cells                         at most 25% of cells
 IR drop                            3% a rail
 Utilization and aspect             56% of the core outside the macros, 1.4:1
-Standard cells                     about 50,000 placed
+Standard cells                     111,221 after synthesis (run 035),
+                                   against about 50,000 placed
 =================================  ==============================================
 
 Sizes

@@ -39,8 +39,8 @@ at a reset edge, and the bench rows that name what the bench cannot see.
 | Lookups taken, sustained, 8 banks | at least 1,500 a kcycle | 1,500.0 on all 40 and all 100 seeds on the revision, commit f489c7d (release 1.1: below 1,500 on 17 of 40, minimum 1,494.0); random offers at 75% a port hold the rate (`make lookup-rate`, 20 seeds) | bench `test=workload` |
 | Lookup latency without conflicts | at most 6 cycles | at most 6 in the directed cases, replay queue busy included | bench `test=hazard` |
 | Writes in flight | 1,024 | 1,024, CAM high-water 73 of 96 | sign-off bench, run 030 |
-| Logic cells, synthesized | at most 150,000 (1.5 x 100,000) | 111,520 cells, 102,429 of them logic (the sign-off's count) | runs/030 |
-| Utilization, cells over the core outside the macros | 56% at the start | 61.29% at the floorplan on the revision (over, runs/033); release 1.1 61.6% at the floorplan and 66.15% in the final database | runs/030 and runs/033 |
+| Standard cells | about 50,000 (the sign-off's size check allows 75,000 logic cells) | 111,221 cells after synthesis, 102,410 of them logic by the sign-off's count: missed, listed in `signoff/pending` | run 035 |
+| Utilization, cells over the core outside the macros | 56% at the start | 61.67% at the floorplan: missed, listed in `signoff/pending` and held there by the floorplan check | run 035 |
 | Setup at SS, routed and extracted | 0 ps or better | +14.2 ps (met); +267.5 ps at TT, +355.2 ps at FF | runs/030 |
 | Hold, both modes, SS and FF, routed and extracted | 0 ps or better | met; worst +7.4 ps at FF, in both modes on one path | runs/030 |
 | Detailed routing | no violation | 0 after four iterations of the ECO's router on the touched nets (15.8 minutes on 13 threads) | runs/030 |
