@@ -11,6 +11,7 @@ include mk/model.mk
 include mk/measure.mk
 include mk/views.mk
 include mk/lookup.mk
+include mk/port.mk
 
 .PHONY: ci ci-parts function-signoff signoff full-signoff
 
