@@ -27,7 +27,7 @@ ci:
 	$(MAKE) -j4 --output-sync=target SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) WCT_THREADS=$(CI_FLOW_THREADS) \
 		WCT_GP_TIMING_DRIVEN=0 ci-parts
 
-ci-parts: function-signoff ci-flow early reset-x
+ci-parts: function-signoff ci-flow early reset-x port-cases
 
 function-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
