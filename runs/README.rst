@@ -291,6 +291,14 @@ only, so every figure that crosses a macro is an estimate as well.
      - 
      - 
      - 
+   * - :doc:`035-port-mends-layout`
+     - ``make finish`` of commit 69b124a (the four port mends) from an empty folder on 13 threads: start utilization 61.67%, setup and hold met at global route, core_clk insertion 332.9 ps at SS on placement estimates; detailed routing under way
+     - +30.01 (global route)
+     - 0
+     - +9.89
+     - 0
+     - 
+     - 23,878
 
 How the flow runs
 -----------------

@@ -1,0 +1,84 @@
+035 Main with the four port mends, from an empty folder
+=======================================================
+
+Run 035 is ``make finish`` in a clean clone of commit 69b124a: the lookup
+admission revision with the four port mends (readies gated by the reset
+synchronizer, 11-bit CAM copy count, the bank-read guard, the ring node's
+READ flag) and the floorplan check on the measured start utilization. It
+runs on 13 threads from an empty build folder and started at 15:10.
+
+Synthesis and floorplan
+-----------------------
+
+Synthesis gives 111,221 cells and 21,005.7 um2 with the macros, against
+20,909.5 um2 for run 033's revision. The sign-off's size check on this
+netlist (``signoff run --only size``) reads 102,410 logic cells against
+at most 75,000, which is the ``wct:size`` row of the pending list. The
+floorplan holds 16,963.9 um2 of cells, a start utilization of 61.67%
+(run 033: 61.29%), so the mends cost 105.4 um2.
+
+.. code-block:: text
+
+   [INFO FLW-0002] Cells 16963.9 um2, macros 5617.9 um2, core 216.00 x 153.36 um, utilization 61.7% outside the macros.
+   fail cells: 1.0241e+05 cells (at most 75000), buffers and ties aside; 50000 planned
+
+Placement to global route
+-------------------------
+
+.. list-table:: Run 035 against run 033 (same flow, before the mends)
+   :header-rows: 1
+
+   * - Stage
+     - Run 033
+     - Run 035
+   * - ``3_place``: setup, hold
+     - +34.62 ps, +0.10 ps
+     - +22.77 ps, -0.07 ps
+   * - ``4_1_cts``: setup, hold
+     - -19.21 ps, -49.59 ps
+     - -104.76 ps, -38.32 ps
+   * - ``4_cts``: setup, hold
+     - -15.79 ps, +5.03 ps
+     - -103.73 ps, +4.68 ps
+   * - ``5_1_grt``: setup, hold
+     - +28.29 ps, +9.21 ps
+     - +27.92 ps, +9.68 ps
+   * - ``5_1_2_grt``: setup, hold
+     - +24.66 ps, +9.78 ps
+     - +30.01 ps, +9.89 ps
+   * - ``5_1_2_grt``: electrical report
+     - none
+     - none
+   * - Global-route overflow, M2 and M3 use
+     - 0, 63.7% and 56.6%
+     - 0, 63.65% and 56.14%
+   * - Global-route wire
+     - 1,054,447 um
+     - 1,040,377 um
+   * - Design area after ``5_1_2_grt``
+     - 23,733 um2
+     - 23,878 um2
+   * - core_clk insertion at ``5_1_2_grt``, placement estimate
+     - 362.0 ps, 78 sinks over 350
+     - 332.9 ps, none over 350
+   * - core_clk skew, same
+     - 70.4 ps
+     - 44.5 ps
+
+The worst paths after the clock trees are again the clock-gate enables of
+the replay unit (``g_entry[6].state[2]`` to the gates of one enable), 105
+ps short before the global route's repair, which closes them. Neither the
+ready gates nor the bank-read counters appear among the worst paths of any
+stage.
+
+The placement moved enough that the core_clk tree no longer has run 033's
+far branch: 345.0 ps of insertion at ``4_cts`` and 332.9 ps at global
+route, with 44.5 ps of skew and every macro tap within its window, both on
+placement estimates. Release 1.1 went from 331.8 ps at global route to
+343.5 ps routed, so this tree is expected to stay under 350 ps with a few
+picoseconds to spare. The clock-tree changes of run 036 were therefore
+not taken into this run.
+
+Stage times: synthesis 4 minutes, floorplan 1, global placement 21,
+detailed placement 3, clock trees 12, hold repair 4, global route with
+repair 28. Detailed routing started at 16:23.

@@ -17,26 +17,27 @@ nets. The routed layout is runs/030-final.png.
 
 **Release 1.1 is signed off.** It is commit e53620a, whose database is
 the final one of run 030 (SIGNOFF PASS, 28 checks, and every project
-script passes); the figures below come from it. Main has moved on since:
-blocked lookups now wait in a hold store of their own and re-lookups wait
-a bounded time for an idle slot (doc/plan.rst, sections Replay and
-Throughput), and the ID tables keep a 22-bit removal key instead of the
-line address. With it the workload gives 1,000.0 writes and 1,500.0
-lookups a kcycle on every one of 40 and of 100 seeds, and synthesis gives
-20,909.5 um2 against release 1.1's 21,008.0. Run 033 took that revision
-through global route from an empty folder: start utilization 61.29%,
-setup and hold met, but one branch of the core_clk tree would put the
-insertion over 350 ps, so it has not been routed yet. Open items, in `signoff/pending`: the start utilization
-against 56%, two lookup cases, reset seeds that meet the testbench's race
-at a reset edge, and the bench rows that name what the bench cannot see.
-`signoff run --release` was not run, since the pending list is not empty.
+script passes). Main has moved on and is not signed off. Its RTL has the
+lookup admission revision (a hold store for blocked lookups, a bounded
+re-lookup wait, a 22-bit ID-table removal key) and four port mends: the
+west readies fall with the core reset pin, the CAM copy count holds 1,056
+copies of one line, a bank read that keeps losing its bank to slot reads
+drops both lookup readies after sixteen cycles, and the ring node forgets
+its READ data when it accepts a READ. The bench, the port cases, the reset
+seeds and the rate runs pass on it (figures below). Its layout (run 035,
+13 threads from an empty folder) had reached global routing when this was
+written, so the layout figures of the table are still release 1.1's.
+Open items, in `signoff/pending`: the cell count and the start
+utilization, both over the specification, two lookup cases, and the bench
+rows that name what the bench cannot see. `signoff run --release` was not
+run, since the pending list is not empty.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Writes granted, sustained, 8 banks | at least 1,000 a kcycle | 1,000.0 on all 40 seeds (`make bench-seeds`) and all 100 (`scripts/bench_seeds.sh`) on the revision, commit f489c7d; release 1.1 missed one write on seed 63 of 100 | bench `test=workload` |
-| Lookups taken, sustained, 8 banks | at least 1,500 a kcycle | 1,500.0 on all 40 and all 100 seeds on the revision, commit f489c7d (release 1.1: below 1,500 on 17 of 40, minimum 1,494.0); random offers at 75% a port hold the rate (`make lookup-rate`, 20 seeds) | bench `test=workload` |
+| Writes granted, sustained, 8 banks | at least 1,000 a kcycle | 1,000.0 on all 40 seeds (`make bench-seeds`) on main with the port mends, commit 17f6674; release 1.1 missed one write on seed 63 of 100 | bench `test=workload` |
+| Lookups taken, sustained, 8 banks | at least 1,500 a kcycle | 1,500.0 on all 40 seeds on main, commit 17f6674 (release 1.1: below 1,500 on 17 of 40, minimum 1,494.0); random offers at 75% a port hold the rate (`make lookup-rate`, 20 seeds) | bench `test=workload` |
 | Lookup latency without conflicts | at most 6 cycles | at most 6 in the directed cases, replay queue busy included | bench `test=hazard` |
 | Writes in flight | 1,024 | 1,024, CAM high-water 73 of 96 | sign-off bench, run 030 |
 | Standard cells | about 50,000 (the sign-off's size check allows 75,000 logic cells) | 111,221 cells after synthesis, 102,410 of them logic by the sign-off's count: missed, listed in `signoff/pending` | run 035 |
@@ -105,7 +106,8 @@ OpenROAD-flow-scripts is read where it lies (`$FLOW_HOME`).
 placement with its checks for unconstrained endpoints, unmatched
 constraints, illegal macros and unconnected supplies, `signoff run --early`
 on the placed database, the floorplan and scan check on the legalized
-placement, and the four-state reset simulation. Global placement runs
+placement with its start-utilization self-test, the four-state reset
+simulation and the port cases. Global placement runs
 without its timing-driven pass (`WCT_GP_TIMING_DRIVEN=0`), since none of
 these checks judges timing; the setting enters the stage's hash, so such a
 placement never stands in for the flow's own. It takes about 11 to 15
