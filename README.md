@@ -36,8 +36,8 @@ run, since the pending list is not empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Writes granted, sustained, 8 banks | at least 1,000 a kcycle | 1,000.0 on all 40 seeds (`make bench-seeds`) on main with the port mends, commit 17f6674; release 1.1 missed one write on seed 63 of 100 | bench `test=workload` |
-| Lookups taken, sustained, 8 banks | at least 1,500 a kcycle | 1,500.0 on all 40 seeds on main, commit 17f6674 (release 1.1: below 1,500 on 17 of 40, minimum 1,494.0); random offers at 75% a port hold the rate (`make lookup-rate`, 20 seeds) | bench `test=workload` |
+| Writes granted, sustained, 8 banks | at least 1,000 a kcycle | 1,000.0 on all 40 seeds (`make bench-seeds`) and all 100 (`scripts/bench_seeds.sh`) on main with the port mends, commit 17f6674; release 1.1 missed one write on seed 63 of 100 | bench `test=workload` |
+| Lookups taken, sustained, 8 banks | at least 1,500 a kcycle | 1,500.0 on all 40 and all 100 seeds on main, commit 17f6674 (release 1.1: below 1,500 on 17 of 40, minimum 1,494.0); random offers at 75% a port hold the rate (`make lookup-rate`, 20 seeds) | bench `test=workload` |
 | Lookup latency without conflicts | at most 6 cycles | at most 6 in the directed cases, replay queue busy included | bench `test=hazard` |
 | Writes in flight | 1,024 | 1,024, CAM high-water 73 of 96 | sign-off bench, run 030 |
 | Standard cells | about 50,000 (the sign-off's size check allows 75,000 logic cells) | 111,221 cells after synthesis, 102,410 of them logic by the sign-off's count: missed, listed in `signoff/pending` | run 035 |
