@@ -291,14 +291,6 @@ only, so every figure that crosses a macro is an estimate as well.
      - 
      - 
      - 
-   * - :doc:`036-clock-root-probes`
-     - clock-tree stage only, on run 033's placement: without the ungated root buffer 354.1 ps, with the gated root beside its mux as well 338.3 ps, but 2 to 5 macro clock pins then fall outside their window; not taken into the flow
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
    * - :doc:`035-port-mends-layout`
      - ``make finish`` of commit 69b124a (the four port mends) from an empty folder on 13 threads: start utilization 61.67%, setup and hold met at global route, core_clk insertion 332.9 ps at SS on placement estimates; detailed routing under way
      - +30.01 (global route)
@@ -307,6 +299,14 @@ only, so every figure that crosses a macro is an estimate as well.
      - 0
      - 
      - 23,878
+   * - :doc:`036-clock-root-probes`
+     - clock-tree stage only, on run 033's placement: without the ungated root buffer 354.1 ps, with the gated root beside its mux as well 338.3 ps, but 2 to 5 macro clock pins then fall outside their window; not taken into the flow
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 How the flow runs
 -----------------
