@@ -811,7 +811,10 @@ Reset           Reaches                            Slowest       Minimum length
 
 After ``core_rst_n`` is released the tracker clears all hazard sets and
 group row, which takes 128 core cycles, because a reset does not clear a
-macro. No west port is ready during a reset or the sweep. What a reset of
+macro. No west port is ready during a reset or the sweep. A synchronous
+reset reaches the ready flops only at the second core edge after the pin
+falls, so each west ready is also gated by the core reset synchronizer's
+output, which falls with the pin. What a reset of
 one domain alone does is given in the interface specification, section
 Resets.
 
