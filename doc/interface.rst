@@ -327,11 +327,15 @@ can stay on the port and transfer when ready returns.
      - both
      - until a spare-path read reaches that bank
 
-A read that meets a bank conflict waits for a spare read path. Inserts can
-take its bank for at most 15 cycles in a row, after which the write readies
-fall until the inserts already transferred have passed. Slot reads of later
-lookups and re-lookups can take it for at most 16 cycles, after which both
-lookup readies fall and re-lookups wait, as the table gives.
+A read that meets a bank conflict waits for a spare read path. When
+inserts have taken its bank for 15 cycles in a row, the write readies fall
+until the inserts already transferred have passed. When its bank has had
+no spare-path read for 16 cycles in a row, for example because slot reads
+of later lookups or re-lookups keep it, both lookup readies fall and
+re-lookups wait until a spare path reads that bank (the table above).
+Lookups already transferred still read their banks, so the read waits a
+few cycles beyond the sixteen. In the port cases of a starved read the
+longest wait from transfer to answer was 26 cycles.
 
 A blocked read is held by the tracker. Exactly one ``sch_rel_valid`` with
 the port and tag of the read follows every ``block``, once no write that
