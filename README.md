@@ -15,9 +15,11 @@ north and south edges in pairs mirrored about their pin channels. A cell
 without a hierarchical name is coloured by the nearest named cell on its
 nets. The routed layout is runs/030-final.png.
 
-**Release 1.1 is signed off.** It is commit e53620a, whose database is
-the final one of run 030 (SIGNOFF PASS, 28 checks, and every project
-script passes). Main has moved on and is not signed off. Its RTL has the
+**Release 1.1 is signed off** against the limits of its day, which let
+the size check allow 150,000 cells. It is commit e53620a, whose database
+is the final one of run 030 (SIGNOFF PASS, 28 checks, and every project
+script passes). With the specification's about 50,000 cells its 102,429
+logic cells miss the size check too. Main has moved on and is not signed off. Its RTL has the
 lookup admission revision (a hold store for blocked lookups, a bounded
 re-lookup wait, a 22-bit ID-table removal key) and four port mends: the
 west readies fall with the core reset pin, the CAM copy count holds 1,056
@@ -69,7 +71,7 @@ estimates.
 
 | Release | Commit | Database | Notes |
 |---|---|---|---|
-| 1.1 | e53620a | run 030, final | SIGNOFF PASS; every project script passes; views `views/wct.lef`, `views/wct_SS.lib`, `views/wct_FF.lib` |
+| 1.1 | e53620a | run 030, final | SIGNOFF PASS under the limits of its day (150,000 cells), a size miss under the current ones; every project script passes; views `views/wct.lef`, `views/wct_SS.lib`, `views/wct_FF.lib` |
 | 1.0 | 2ab3c35 | run 027, final | missed scan_clk's insertion in scan shift (399.8 ps at SS) |
 
 doc/integration.rst gives the chip what it needs for the six copies, and
