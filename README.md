@@ -7,13 +7,14 @@ in flight, and reports when a write group is flushed or persisted. The block
 is one flat level, `wct`, hardened on ASAP7 at 850 MHz with 14 SRAM macros,
 and is placed six times on the server chip.
 
-![wct placed, macros by unit and standard cells coloured by unit, run 030 (release 1.1)](runs/030-floorplan.png)
+![wct placed, macros by unit and standard cells coloured by unit, run 035 (main with the port mends)](runs/035-floorplan.png)
 
-The picture shows the placed database of run 030, drawn by `make
-picture-floorplan` (`flow/picture_floorplan.tcl`). The macros stand on the
-north and south edges in pairs mirrored about their pin channels. A cell
-without a hierarchical name is coloured by the nearest named cell on its
-nets. The routed layout is runs/030-final.png.
+The picture shows the placed database of run 035, main with the port
+mends, drawn by `make picture-floorplan` (`flow/picture_floorplan.tcl`).
+The macros stand on the north and south edges in pairs mirrored about
+their pin channels. A cell without a hierarchical name is coloured by the
+nearest named cell on its nets. Release 1.1's routed layout is
+runs/030-final.png.
 
 **Release 1.1 is signed off** against the limits of its day, which let
 the size check allow 150,000 cells. It is commit e53620a, whose database
