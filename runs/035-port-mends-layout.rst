@@ -130,3 +130,49 @@ planned, the database was finished from ``5_2_eco``
 (``FLOW_FINISH_FROM=5_2_eco``), which gives the same cells and wires as
 the swap stage would have, and sign-off judges that path in shift mode on
 its own extraction.
+
+Sign-off
+--------
+
+``make finish FLOW_FINISH_FROM=5_2_eco`` wrote the final database, GDS and
+netlist in 4 minutes, ``make views`` the hand-off views in 4 more, and
+``signoff run signoff/wct.toml -j 10 --record`` ran from 19:13 to 19:54
+(runs/035-signoff.txt). Its verdict is SIGNOFF FAIL: 23 checks pass,
+four fail and the size check is open on its pending row.
+
+.. list-table:: Run 035's sign-off against release 1.1 (run 030)
+   :header-rows: 1
+
+   * - Check
+     - Run 030
+     - Run 035
+   * - slack
+     - pass, setup +14.2 ps, hold +7.4 ps at FF
+     - setup +15.5 ps; hold -1.72 ps at FF in both modes, on the one scan
+       shift path that stopped the threshold-swap stage
+   * - electrical
+     - pass, worst slew 286.4 ps at SS
+     - 30 pins over 320 ps at FF and 16 at TT (worst 350.4 ps), all loads of
+       ``net6576``, 99 NAND2 inputs driven by one BUFx24 (``place6577``)
+   * - drc
+     - pass on its windows
+     - rule M6.W.3 twice at (109.55, 41.10) um: a vertical M6 wire whose
+       width is an even multiple of the minimum
+   * - rebuilt
+     - pass
+     - fails, as it must: ``views/`` still holds release 1.1's views
+   * - size
+     - pass under the limits of its day
+     - open, ``wct:size`` (111,207 synthesized cells by the sign-off's count)
+   * - every other check
+     - pass
+     - pass, among them lvs, equiv, rtl, gatesim, crossings, clocks, ir
+       and mutants
+
+The slew misses appear at TT and FF and not at SS; why this net's
+transition is slower at the faster corners was not looked into. The only
+M6 wires of double width that the flow asks for are the clock trunks
+(``clock_trunk`` in ``flow/cts.tcl``, 0.064 um on M6 and M7), but the
+wire under the marker was not queried. The hold path, the slew net and the M6
+width are the work of the next round: an ECO stage on this routed
+database for the first two, and the trunk rule for the third.

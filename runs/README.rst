@@ -292,13 +292,13 @@ only, so every figure that crosses a macro is an estimate as well.
      - 
      - 
    * - :doc:`035-port-mends-layout`
-     - ``make finish`` of commit 69b124a (the four port mends) from an empty folder on 13 threads: start utilization 61.67%, setup and hold met at global route, core_clk insertion 332.9 ps at SS on placement estimates; detailed routing under way
-     - +30.01 (global route)
+     - ``make finish`` of commit 69b124a (the four port mends) from an empty folder on 13 threads, then sign-off: start utilization 61.67%, routed clean, ECO with 464 hold buffers; SIGNOFF FAIL on one hold path (-1.72 ps at FF), 30 slew pins of one net at FF, two M6.W.3 markers and the old committed views
+     - +15.5 (sign-off)
      - 0
-     - +9.89
+     - -1.72 (sign-off, FF)
      - 0
-     - 
-     - 23,878
+     - 2 (M6.W.3)
+     - 23,921 (ECO)
    * - :doc:`036-clock-root-probes`
      - clock-tree stage only, on run 033's placement: without the ungated root buffer 354.1 ps, with the gated root beside its mux as well 338.3 ps, but 2 to 5 macro clock pins then fall outside their window; not taken into the flow
      - 

@@ -27,9 +27,14 @@ west readies fall with the core reset pin, the CAM copy count holds 1,056
 copies of one line, a bank read that keeps losing its bank to slot reads
 drops both lookup readies after sixteen cycles, and the ring node forgets
 its READ data when it accepts a READ. The bench, the port cases, the reset
-seeds and the rate runs pass on it (figures below). Its layout (run 035,
-13 threads from an empty folder) had reached global routing when this was
-written, so the layout figures of the table are still release 1.1's.
+seeds and the rate runs pass on it (figures below). Its layout, run 035
+(13 threads from an empty folder, commit 69b124a, whose flow and RTL equal
+main's), is routed and signed off with SIGNOFF FAIL: 23 checks pass, and
+four fail on one hold path 1.72 ps short at FF, 30 pins of one 99-load net
+over the slew limit at FF and TT, two DRC markers of rule M6.W.3, and the
+views in `views/`, which are still release 1.1's (runs/035). An ECO round
+on that database is the next step. The layout figures of the table below
+are therefore still release 1.1's.
 Open items, in `signoff/pending`: the cell count and the start
 utilization, both over the specification, two lookup cases, and the bench
 rows that name what the bench cannot see. `signoff run --release` was not
