@@ -176,3 +176,7 @@ M6 wires of double width that the flow asks for are the clock trunks
 wire under the marker was not queried. The hold path, the slew net and the M6
 width are the work of the next round: an ECO stage on this routed
 database for the first two, and the trunk rule for the third.
+
+The routed layout is runs/035-final.png (``make picture-final
+FLOW_FINISH_FROM=5_2_eco``, M2 to M7) and the placement coloured by unit
+runs/035-floorplan.png (``make picture-floorplan``).
