@@ -180,3 +180,34 @@ database for the first two, and the trunk rule for the third.
 The routed layout is runs/035-final.png (``make picture-final
 FLOW_FINISH_FROM=5_2_eco``, M2 to M7) and the placement coloured by unit
 runs/035-floorplan.png (``make picture-floorplan``).
+
+Project scripts
+---------------
+
+On the final database, with the sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``make measure``, clocks at SS
+     - pass: core_clk insertion 329.6 ps, skew 51.6 ps (release 1.1:
+       343.5 and 71.8); scan_clk in shift 322.6 and 51.6 ps; dfi_clk
+       177.9 and 14.7 ps; ring_clk 141.2 and 15.9 ps; every macro clock
+       offset within its window
+   * - ``make measure``, clocks at FF
+     - fail: core_clk 217.5 ps and 34.9 ps of skew, but the clock pins of
+       hazard banks 0 to 3 (the north-west macros) stand -1.9 to 5.0 ps
+       early against the planned 20 +/- 15 ps, in both modes
+   * - ``make scan-shift``
+     - pass, 16 chains, 20,070 flops
+   * - ``make reset-x``
+     - pass, 421 core cycles, no unknown
+   * - ``make views-check``
+     - pass, the views within 0.66 ps (SS) and 0.65 ps (FF) of the block
+
+The FF offsets of the four north-west banks are the fifth item for the
+ECO round. ``make measure``'s cell figures (hold-buffer area, SLVT share,
+utilization) and ``make measure-selftest`` had not finished when this
+record was written.
