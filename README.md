@@ -32,8 +32,11 @@ seeds and the rate runs pass on it (figures below). Its layout, run 035
 main's), is routed and signed off with SIGNOFF FAIL: 23 checks pass, and
 four fail on one hold path 1.72 ps short at FF, 30 pins of one 99-load net
 over the slew limit at FF and TT, two DRC markers of rule M6.W.3, and the
-views in `views/`, which are still release 1.1's (runs/035). An ECO round
-on that database is the next step. The layout figures of the table below
+views in `views/`, which are still release 1.1's. Of the project's
+scripts, `make measure` finds the clock pins of hazard banks 0 to 3
+outside their planned offset at FF (core_clk insertion 329.6 ps at SS,
+met), and the scan shift, reset simulation and views check pass
+(runs/035). An ECO round on that database is the next step. The layout figures of the table below
 are therefore still release 1.1's.
 Open items, in `signoff/pending`: the cell count and the start
 utilization, both over the specification, two lookup cases, and the bench
