@@ -200,6 +200,11 @@ On the final database, with the sign-off's parasitics:
      - fail: core_clk 217.5 ps and 34.9 ps of skew, but the clock pins of
        hazard banks 0 to 3 (the north-west macros) stand -1.9 to 5.0 ps
        early against the planned 20 +/- 15 ps, in both modes
+   * - ``make measure``, cells
+     - pass: 3,745 hold buffers, 273.0 um2, 1.50% of 18,163.4 um2 of
+       standard cells (under 10%); SLVT 14,801 of 117,434 cells, 12.60%
+       (at most 25%); 66.03% of the core outside the macros in the final
+       database
    * - ``make scan-shift``
      - pass, 16 chains, 20,070 flops
    * - ``make reset-x``
@@ -208,6 +213,5 @@ On the final database, with the sign-off's parasitics:
      - pass, the views within 0.66 ps (SS) and 0.65 ps (FF) of the block
 
 The FF offsets of the four north-west banks are the fifth item for the
-ECO round. ``make measure``'s cell figures (hold-buffer area, SLVT share,
-utilization) and ``make measure-selftest`` had not finished when this
-record was written.
+ECO round. ``make measure-selftest`` had not finished when this record was
+written.
