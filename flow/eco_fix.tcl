@@ -1,0 +1,335 @@
+# Last repairs on the routed database: trunk wire width, slew and hold
+#
+# The threshold-swap stage keeps every wire, so this stage starts from its
+# database and from the ECO's parasitics. Each repair below changes only
+# the cells and nets that it names; every other wire stays as routed.
+
+source [file join [file dirname [info script]] setup.tcl]
+source $root/flow/router_peak.tcl
+open_stage 5_3_vt
+set ::clock_tree_built 1
+read_sdc $root/constraints/flow.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tech [$db getTech]
+set dbu [$block getDbUnitsPerMicron]
+read_spef -corner ss $build/5_2_eco.spef
+read_spef -corner ff $build/5_2_eco.spef
+tee -file $build/reports/5_4_fix_before.txt {report_worst_slack -max}
+tee -append -file $build/reports/5_4_fix_before.txt {report_worst_slack -min}
+foreach corner {ss ff} {
+    tee -append -file $build/reports/5_4_fix_before.txt [list report_check_types -max_slew -max_capacitance -violators -corner $corner]
+}
+
+# Nets and places before the edits, to find the touched nets below
+set pins_before {}
+foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins_before [$net getName] [lsort $pins]
+}
+set places_before {}
+foreach inst [$block getInsts] {
+    dict set places_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Trunk wire width
+# The rule clock_trunk of the tree stage (flow/cts.tcl) draws M6 and M7 at
+# 0.064 um, twice the layers' minimum width. The deck's M6.W.3 and M7.W.3
+# forbid a width that is an even multiple of the minimum, and the layers'
+# width table allows 0.032, 0.16 and wider steps only. Two nets carry such
+# wires (run 035: about 1.5 um on M6 and 80 um on M7). The rule's width on
+# those layers is set to the minimum in place: each wire keeps its centre
+# line, so its spacing to every neighbour only grows, and its vias then
+# match its width as the deck's AUX rules ask. The rule keeps its double
+# spacing.
+set narrowed 0
+foreach rule [$block getNonDefaultRules] {
+    foreach layer_name {M6 M7} {
+        set layer [$tech findLayer $layer_name]
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} {
+            continue
+        }
+        set width [$layer_rule getWidth]
+        set minimum [$layer getWidth]
+        if {$width % (2 * $minimum) == 0} {
+            $layer_rule setWidth $minimum
+            incr narrowed
+            utl::info FLW 60 "Rule [$rule getName] on $layer_name narrowed from [expr {double($width) / $dbu}] to [expr {double($minimum) / $dbu}] um."
+        }
+    }
+}
+
+# Slew: a net over the limit at either corner gets clones of its driver
+# Run 035's one such net (99 loads of one BUFx24, spread over 28 um) read
+# 350 ps at its far pins at FF, from its routed wire, and lies on the
+# worst setup path. Its loads are split into groups of at most 25 by
+# location, and each group after the one nearest the driver gets its own
+# BUFx12f of the driver's flavour, fed from the driver's input and placed
+# at the group's centre. No stage is added to any path.
+proc over_slew_nets {} {
+    global block build
+    set nets {}
+    foreach corner {ss ff} {
+        set report $build/reports/5_4_fix_slew_$corner.txt
+        tee -quiet -file $report [list report_check_types -max_slew -violators -corner $corner]
+        set file [open $report]
+        set text [read $file]
+        close $file
+        foreach line [split $text "\n"] {
+            if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+                set iterm [$block findITerm $pin]
+                if {$iterm eq "NULL"} {
+                    error "slew report names pin $pin, which is not in the block"
+                }
+                set net [$iterm getNet]
+                if {$net ni $nets} {
+                    lappend nets $net
+                }
+            } elseif {[regexp {VIOLATED} $line]} {
+                error "unparsed slew report line: $line"
+            }
+        }
+    }
+    return $nets
+}
+
+proc iterm_xy {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Split a list of loads into n groups of nearly equal size, cutting each
+# group along its wider side
+proc split_loads {loads n} {
+    if {$n <= 1} {
+        return [list $loads]
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [iterm_xy $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set keyed {}
+    foreach iterm $loads {
+        lappend keyed [list [lindex [iterm_xy $iterm] $axis] $iterm]
+    }
+    set sorted {}
+    foreach pair [lsort -integer -index 0 $keyed] {
+        lappend sorted [lindex $pair 1]
+    }
+    set first [expr {$n / 2}]
+    set cut [expr {([llength $sorted] * $first + $n - 1) / $n}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+        [split_loads [lrange $sorted $cut end] [expr {$n - $first}]]]
+}
+
+set clone_count 0
+foreach net [over_slew_nets] {
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+        error "net [$net getName] over the slew limit has no cell driver or reaches a port"
+    }
+    set driver_inst [$driver getInst]
+    set master_name [[$driver_inst getMaster] getName]
+    if {![regexp {^BUFx\d+f?_ASAP7_75t_(L|R|SL)$} $master_name -> flavour]} {
+        error "net [$net getName] over the slew limit is driven by $master_name, not a buffer"
+    }
+    set input_net [[$driver_inst findITerm A] getNet]
+    set clone_master [$db findMaster BUFx12f_ASAP7_75t_$flavour]
+    set groups [split_loads $loads [expr {([llength $loads] + 24) / 25}]]
+    # The group nearest the driver keeps it
+    lassign [iterm_xy $driver] dx dy
+    set best 0
+    set best_distance -1
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+        set sx 0
+        set sy 0
+        foreach iterm [lindex $groups $g] {
+            lassign [iterm_xy $iterm] x y
+            incr sx $x
+            incr sy $y
+        }
+        set count [llength [lindex $groups $g]]
+        set centre($g) [list [expr {$sx / $count}] [expr {$sy / $count}]]
+        set distance [expr {abs([lindex $centre($g) 0] - $dx) + abs([lindex $centre($g) 1] - $dy)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $g
+            set best_distance $distance
+        }
+    }
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+        if {$g == $best} {
+            continue
+        }
+        incr clone_count
+        set name "slew_clone_$clone_count"
+        set clone [odb::dbInst_create $block $clone_master $name]
+        lassign $centre($g) x y
+        $clone setLocation [expr {$x - [$clone_master getWidth] / 2}] $y
+        $clone setPlacementStatus PLACED
+        set clone_net [odb::dbNet_create $block "${name}_net"]
+        [$clone findITerm A] connect $input_net
+        [$clone findITerm Y] connect $clone_net
+        foreach iterm [lindex $groups $g] {
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+    }
+    utl::info FLW 61 "Net [$net getName] ([llength $loads] loads of $master_name [$driver_inst getName]) split into [llength $groups] groups."
+}
+utl::info FLW 62 "$clone_count driver clones for slew."
+global_connect
+
+# Hold: the paths that the ECO's routing left under zero
+# Run 035's one miss (-1.72 ps at FF) is a scan path from one flop's QN to
+# the next flop's SI with no cell between. Hold is repaired to 5 ps, and
+# no buffer may take setup below 10 ps.
+repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 1 -verbose
+
+# Legalise the new and changed cells only
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name] && [lindex [dict get $places_before $name] 1] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Wires of the touched nets, and of the nets that an earlier start of this
+# stage listed for pins without access points (DRT-1231)
+set stuck_file $build/5_4_fix_stuck_nets.txt
+set stuck {}
+if {[file exists $stuck_file]} {
+    set file [open $stuck_file]
+    set stuck [split [string trim [read $file]] "\n"]
+    close $file
+    utl::info FLW 63 "[llength $stuck] nets from $stuck_file lose their wires too."
+}
+global_route -start_incremental
+set touched {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {![dict exists $places_before [$inst getName]] || [dict get $places_before [$inst getName]] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            set moved 1
+        }
+    }
+    if {$moved || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins] || $name in $stuck} {
+        lappend touched $net
+    }
+}
+foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+
+# Kept nets with a non-default rule leave it during routing, as in the ECO
+# stage (flow/eco.tcl), and get it back after
+set kept_rules {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+        lappend kept_rules $net [$net getNonDefaultRule]
+        $net setNonDefaultRule NULL
+    }
+}
+utl::info FLW 64 "Repairs touched [llength $touched] nets; every other wire is kept."
+
+proc count_violations {report} {
+    if {![file readable $report]} {
+        error "no router report $report"
+    }
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+set route_log $build/reports/5_4_fix_droute.txt
+set route_args [list -output_drc $build/reports/5_4_fix_drc.rpt -drc_report_iter_step 1 -verbose 1]
+set failed [catch {tee -file $route_log [list detailed_route {*}$route_args]} message]
+report_router_peak
+if {$failed} {
+    if {$message ne "DRT-1231"} {
+        error $message
+    }
+    set file [open $route_log]
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    set names {}
+    foreach {line pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "DRT-1231 names pin $pin, which is not in the block"
+        }
+        set name [[$iterm getNet] getName]
+        if {$name in $stuck} {
+            error "pin $pin of net $name has no access point, although the net had no wires"
+        }
+        if {$name ni $names} {
+            lappend names $name
+        }
+    }
+    if {$names eq {}} {
+        error "DRT-1231 without a pin in $route_log"
+    }
+    set file [open $stuck_file a]
+    puts $file [join $names "\n"]
+    close $file
+    utl::error FLW 65 "[llength $names] nets lost pin access with their wires kept ([join $names]). They are listed in $stuck_file, and the next start of this stage routes them again."
+}
+set left [count_violations $build/reports/5_4_fix_drc.rpt]
+utl::info FLW 66 "Repair routing left $left violations."
+if {$left > 0} {
+    error "the repair's routing left $left violations"
+}
+foreach {net rule} $kept_rules {
+    $net setNonDefaultRule $rule
+}
+global_connect
+
+write_stage 5_4_fix
+
+# Reports from the new wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_checks -path_delay max -corner ss -group_path_count 10 > $build/reports/5_4_fix_setup.txt
+report_checks -path_delay min -corner ff -group_path_count 10 > $build/reports/5_4_fix_hold.txt
+report_worst_slack -max > $build/reports/5_4_fix_summary.txt
+report_worst_slack -min >> $build/reports/5_4_fix_summary.txt
+report_tns >> $build/reports/5_4_fix_summary.txt
+foreach corner {ss ff} {
+    report_check_types -max_slew -max_capacitance -violators -corner $corner >> $build/reports/5_4_fix_electrical.txt
+}
+tee -append -file $build/reports/5_4_fix_summary.txt {report_design_area}
