@@ -38,6 +38,12 @@ foreach inst [$block getInsts] {
     dict set places_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Centre of a pin's cell
+proc iterm_xy {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Trunk wire width
 # The rule clock_trunk of the tree stage (flow/cts.tcl) draws M6 and M7 at
 # 0.064 um, twice the layers' minimum width. The deck's M6.W.3 and M7.W.3
@@ -65,6 +71,58 @@ foreach rule [$block getNonDefaultRules] {
         }
     }
 }
+
+# Macro taps of hazard banks 0 to 3
+# The plan clocks every macro pin 20 ps before its clock's mean register
+# arrival, within 15 ps at SS and FF. The eight tap buffers of banks 0 to 3
+# (rclk and wclk) stand beside their macros in the north-west and hang on
+# clkbuf_4_5__f_clk, a register-tree buffer with 19 loads about 60 um away.
+# Its long, loaded wire made their arrival mostly wire delay, which does
+# not scale with the corner, so run 035 measured them 11.5 to 18.1 ps early
+# at SS but -1.9 to 4.7 ps at FF. The taps get a driver of their own,
+# fed from that buffer's input. On placement estimates (both corners, one
+# session each) a BUFx16f in SLVT at (20, 150) um, west of the taps'
+# centre at (27, 153), moved banks 0 and 1 14 ps earlier at FF and 17 ps
+# at SS, and banks 2 and 3 8 and 11 ps, which evens the four out at about
+# 12 ps early at FF and 28 at SS. At the taps' centre it moved banks 2 and
+# 3 as far as 0 and 1, which took bank 3 to 33 ps at SS; a BUFx12f or a
+# driver beside clkbuf_4_5__f_clk moved them further still. The mean
+# register arrival moved by 0.2 ps at most.
+set tap_source [$block findInst clkbuf_4_5__f_clk]
+if {$tap_source eq "NULL"} {
+    error "no register-tree buffer clkbuf_4_5__f_clk"
+}
+set tap_source_net [[$tap_source findITerm Y] getNet]
+set taps {}
+set banks {}
+foreach iterm [$tap_source_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match macro_tap_* [$inst getName]]} {
+        continue
+    }
+    lappend taps $iterm
+    foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+        if {[regexp {^u_hazard\.g_bank\\?\[(\d)\\?\]\.u_bank\.u_sram\.u_macro$} [[$sink getInst] getName] -> bank]} {
+            lappend banks "$bank/[[$sink getMTerm] getName]"
+        }
+    }
+}
+if {[lsort $banks] ne {0/rclk 0/wclk 1/rclk 1/wclk 2/rclk 2/wclk 3/rclk 3/wclk}} {
+    error "the taps on clkbuf_4_5__f_clk clock [lsort $banks], not the macros of banks 0 to 3"
+}
+set tap_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set tap_driver [odb::dbInst_create $block $tap_master macro_tap_driver_0]
+$tap_driver setLocation [expr {20 * $dbu}] [expr {150 * $dbu}]
+$tap_driver setPlacementStatus PLACED
+set tap_net [odb::dbNet_create $block macro_tap_driver_0_net]
+$tap_net setSigType CLOCK
+[$tap_driver findITerm A] connect [[$tap_source findITerm A] getNet]
+[$tap_driver findITerm Y] connect $tap_net
+foreach iterm $taps {
+    $iterm disconnect
+    $iterm connect $tap_net
+}
+utl::info FLW 67 "[llength $taps] macro taps of banks 0 to 3 moved from clkbuf_4_5__f_clk to macro_tap_driver_0."
 
 # Slew: a net over the limit at either corner gets clones of its driver
 # Run 035's one such net (99 loads of one BUFx24, spread over 28 um) read
@@ -98,11 +156,6 @@ proc over_slew_nets {} {
         }
     }
     return $nets
-}
-
-proc iterm_xy {iterm} {
-    set box [[$iterm getInst] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Split a list of loads into n groups of nearly equal size, cutting each
