@@ -153,7 +153,7 @@ in runs/README.rst.
 | `make area-units` | standard-cell area by unit with the unit levels kept, beside the flat synthesis (`build/wct/reports/area_units.txt`; stops on a missing unit or an unreadable report) |
 | `make cts` | clock trees and macro taps (`4_1_cts`), scan reorder and hold repair (`4_cts`) |
 | `make global-route`, `route` | global routing with setup and hold repair (`5_1_grt`), detailed routing (`5_route`) |
-| `make eco`, `vt-swap`, `finish` | ECO on the routed database, routing the touched nets again (`5_2_eco`), threshold swaps for setup on its extracted wires (`5_3_vt`), fill, GDS, DEF, netlist and SPEF (`6_final`) |
+| `make eco`, `vt-swap`, `fix`, `finish` | ECO on the routed database, routing the touched nets again (`5_2_eco`), threshold swaps for setup on its extracted wires (`5_3_vt`), the last repairs (`5_4_fix`: trunk wire width, driver clones for slew, a driver for the north-west macro taps, hold), fill, GDS, DEF, netlist and SPEF (`6_final`) |
 | `make picture`, `picture-final`, `picture-congestion` | layout pictures of the placed and final databases, and the wire-demand heat map of the global routes |
 | `make picture-floorplan` | the placed database with the macros labelled and the cells coloured by unit (`PICTURE_FLOORPLAN_ODB` and `PICTURE_FLOORPLAN` name the database and the picture) |
 | `make bench` | every bench run outside sign-off |
