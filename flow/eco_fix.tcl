@@ -1,11 +1,21 @@
-# Last repairs on the routed database: trunk wire width, slew and hold
+# Last repairs on the routed database: trunk wire width, a driver for the
+# north-west macro taps, and slew
 #
 # The threshold-swap stage keeps every wire, so this stage starts from its
 # database and from the ECO's parasitics. Each repair below changes only
 # the cells and nets that it names; every other wire stays as routed.
+# Hold is repaired in the next stage (flow/eco_hold.tcl), on parasitics
+# extracted from this stage's wires: the routed parasitics of a net whose
+# pins change still hold its old wire, and in run 037's first start they
+# kept clkbuf_4_5__f_clk's wire to the taps, so that the registers under it
+# looked later than they are, and sign-off found three hold misses (-0.46
+# ps at worst) that a repair in this stage had not seen. Placement
+# estimates for the whole design read 182 endpoints under 5 ps of hold,
+# against one on the routed parasitics.
 
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/router_peak.tcl
+source $root/flow/eco_route.tcl
 open_stage 5_3_vt
 set ::clock_tree_built 1
 read_sdc $root/constraints/flow.sdc
@@ -23,20 +33,7 @@ tee -append -file $build/reports/5_4_fix_before.txt {report_worst_slack -min}
 foreach corner {ss ff} {
     tee -append -file $build/reports/5_4_fix_before.txt [list report_check_types -max_slew -max_capacitance -violators -corner $corner]
 }
-
-# Nets and places before the edits, to find the touched nets below
-set pins_before {}
-foreach net [$block getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set pins_before [$net getName] [lsort $pins]
-}
-set places_before {}
-foreach inst [$block getInsts] {
-    dict set places_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+eco_snapshot
 
 # Centre of a pin's cell
 proc iterm_xy {iterm} {
@@ -251,138 +248,6 @@ foreach net [over_slew_nets] {
 utl::info FLW 62 "$clone_count driver clones for slew."
 global_connect
 
-# Hold: the paths that the ECO's routing left under zero
-# Run 035's one miss (-1.72 ps at FF) is a scan path from one flop's QN to
-# the next flop's SI with no cell between. Hold is repaired to 5 ps, and
-# no buffer may take setup below 10 ps.
-repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 1 -verbose
-
-# Legalise the new and changed cells only
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name] && [lindex [dict get $places_before $name] 1] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-
-# Wires of the touched nets, and of the nets that an earlier start of this
-# stage listed for pins without access points (DRT-1231)
-set stuck_file $build/5_4_fix_stuck_nets.txt
-set stuck {}
-if {[file exists $stuck_file]} {
-    set file [open $stuck_file]
-    set stuck [split [string trim [read $file]] "\n"]
-    close $file
-    utl::info FLW 63 "[llength $stuck] nets from $stuck_file lose their wires too."
-}
-global_route -start_incremental
-set touched {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$net getName]
-    set pins {}
-    set moved 0
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-        if {![dict exists $places_before [$inst getName]] || [dict get $places_before [$inst getName]] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-            set moved 1
-        }
-    }
-    if {$moved || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins] || $name in $stuck} {
-        lappend touched $net
-    }
-}
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental
-
-# Kept nets with a non-default rule leave it during routing, as in the ECO
-# stage (flow/eco.tcl), and get it back after
-set kept_rules {}
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-        lappend kept_rules $net [$net getNonDefaultRule]
-        $net setNonDefaultRule NULL
-    }
-}
-utl::info FLW 64 "Repairs touched [llength $touched] nets; every other wire is kept."
-
-proc count_violations {report} {
-    if {![file readable $report]} {
-        error "no router report $report"
-    }
-    set file [open $report]
-    set count [regexp -all -line {^violation type:} [read $file]]
-    close $file
-    return $count
-}
-
-set route_log $build/reports/5_4_fix_droute.txt
-set route_args [list -output_drc $build/reports/5_4_fix_drc.rpt -drc_report_iter_step 1 -verbose 1]
-set failed [catch {tee -file $route_log [list detailed_route {*}$route_args]} message]
-report_router_peak
-if {$failed} {
-    if {$message ne "DRT-1231"} {
-        error $message
-    }
-    set file [open $route_log]
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-    close $file
-    set names {}
-    foreach {line pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} {
-            error "DRT-1231 names pin $pin, which is not in the block"
-        }
-        set name [[$iterm getNet] getName]
-        if {$name in $stuck} {
-            error "pin $pin of net $name has no access point, although the net had no wires"
-        }
-        if {$name ni $names} {
-            lappend names $name
-        }
-    }
-    if {$names eq {}} {
-        error "DRT-1231 without a pin in $route_log"
-    }
-    set file [open $stuck_file a]
-    puts $file [join $names "\n"]
-    close $file
-    utl::error FLW 65 "[llength $names] nets lost pin access with their wires kept ([join $names]). They are listed in $stuck_file, and the next start of this stage routes them again."
-}
-set left [count_violations $build/reports/5_4_fix_drc.rpt]
-utl::info FLW 66 "Repair routing left $left violations."
-if {$left > 0} {
-    error "the repair's routing left $left violations"
-}
-foreach {net rule} $kept_rules {
-    $net setNonDefaultRule $rule
-}
-global_connect
-
+eco_legalise
+eco_route 5_4_fix
 write_stage 5_4_fix
-
-# Reports from the new wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_checks -path_delay max -corner ss -group_path_count 10 > $build/reports/5_4_fix_setup.txt
-report_checks -path_delay min -corner ff -group_path_count 10 > $build/reports/5_4_fix_hold.txt
-report_worst_slack -max > $build/reports/5_4_fix_summary.txt
-report_worst_slack -min >> $build/reports/5_4_fix_summary.txt
-report_tns >> $build/reports/5_4_fix_summary.txt
-foreach corner {ss ff} {
-    report_check_types -max_slew -max_capacitance -violators -corner $corner >> $build/reports/5_4_fix_electrical.txt
-}
-tee -append -file $build/reports/5_4_fix_summary.txt {report_design_area}

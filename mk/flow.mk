@@ -36,7 +36,7 @@ define flow_run
 	@$(1) > $(FLOW_LOGS)/$(2).log 2>&1 || { rm -f $@; tail -n 40 $(FLOW_LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: synth area-units floorplan place ci-checks ci-flow check-floorplan check-floorplan-selftest picture picture-final picture-congestion picture-floorplan vt-share early cts global-route route finish eco vt-swap fix flow-clean FORCE
+.PHONY: synth area-units floorplan place ci-checks ci-flow check-floorplan check-floorplan-selftest picture picture-final picture-congestion picture-floorplan vt-share early cts global-route route finish eco vt-swap fix hold flow-clean FORCE
 FORCE:
 
 # Synthesis
@@ -182,38 +182,55 @@ $(FLOW_DIR)/5_3_vt.odb: $(FLOW_DIR)/5_3_vt.hash
 	$(call flow_run,$(FLOW_OPENROAD) flow/eco_vt.tcl,5_3_vt)
 vt-swap: $(FLOW_DIR)/5_3_vt.odb
 
-# Last repairs on the swapped database: trunk wire width, slew and hold
-# (flow/eco_fix.tcl). Its starts work as the ECO's do; the first start of
-# a new input drops the list of nets without pin access.
-FLOW_FIX_INPUTS := $(FLOW_DIR)/5_3_vt.odb $(FLOW_SDC) $(FLOW_SETUP) flow/eco_fix.tcl flow/router_peak.tcl
+# Last repairs on the swapped database: trunk wire width, a driver for the
+# north-west macro taps, slew (flow/eco_fix.tcl), and the extraction of
+# its wires. Then hold on those wires (flow/eco_hold.tcl). The starts of
+# each work as the ECO's do; the first start of a new input drops the
+# list of nets without pin access.
+#   1 stage
+#   2 script
+define flow_repair_starts
+	@mkdir -p $(FLOW_LOGS)
+	@rm -f $(FLOW_DIR)/$(1)_stuck_nets.txt
+	@for start in 1 2 3; do \
+		echo "flow: $(1), start $$start"; \
+		if $(FLOW_ROUTER_OPENROAD) $(2) > $(FLOW_LOGS)/$(1)_start$$start.log 2>&1; then \
+			cp $(FLOW_LOGS)/$(1)_start$$start.log $(FLOW_LOGS)/$(1).log; \
+			exit 0; \
+		fi; \
+		cp $(FLOW_LOGS)/$(1)_start$$start.log $(FLOW_LOGS)/$(1).log; \
+		rm -f $@; \
+		if ! grep -q 'FLW-0065' $(FLOW_LOGS)/$(1)_start$$start.log; then \
+			tail -n 40 $(FLOW_LOGS)/$(1)_start$$start.log; \
+			exit 1; \
+		fi; \
+		grep 'FLW-0065' $(FLOW_LOGS)/$(1)_start$$start.log; \
+	done; \
+	echo "$(1): three starts stopped on pins without access points"; \
+	exit 1
+endef
+
+FLOW_FIX_INPUTS := $(FLOW_DIR)/5_3_vt.odb $(FLOW_SDC) $(FLOW_SETUP) flow/eco_fix.tcl flow/eco_route.tcl flow/eco_fix_extract.tcl flow/router_peak.tcl
 $(FLOW_DIR)/5_4_fix.hash: $(FLOW_FIX_INPUTS) FORCE
 	$(call flow_hash,$(FLOW_FIX_INPUTS),$(FLOW_ROUTER_MALLOC))
 $(FLOW_DIR)/5_4_fix.odb: $(FLOW_DIR)/5_4_fix.hash
-	@mkdir -p $(FLOW_LOGS)
-	@rm -f $(FLOW_DIR)/5_4_fix_stuck_nets.txt
-	@for start in 1 2 3; do \
-		echo "flow: 5_4_fix, start $$start"; \
-		if $(FLOW_ROUTER_OPENROAD) flow/eco_fix.tcl > $(FLOW_LOGS)/5_4_fix_start$$start.log 2>&1; then \
-			cp $(FLOW_LOGS)/5_4_fix_start$$start.log $(FLOW_LOGS)/5_4_fix.log; \
-			exit 0; \
-		fi; \
-		cp $(FLOW_LOGS)/5_4_fix_start$$start.log $(FLOW_LOGS)/5_4_fix.log; \
-		rm -f $@; \
-		if ! grep -q 'FLW-0065' $(FLOW_LOGS)/5_4_fix_start$$start.log; then \
-			tail -n 40 $(FLOW_LOGS)/5_4_fix_start$$start.log; \
-			exit 1; \
-		fi; \
-		grep 'FLW-0065' $(FLOW_LOGS)/5_4_fix_start$$start.log; \
-	done; \
-	echo "5_4_fix: three starts stopped on pins without access points"; \
-	exit 1
+	$(call flow_repair_starts,5_4_fix,flow/eco_fix.tcl)
+	$(call flow_run,$(FLOW_OPENROAD) flow/eco_fix_extract.tcl,5_4_fix_extract)
 fix: $(FLOW_DIR)/5_4_fix.odb
+
+FLOW_HOLD_INPUTS := $(FLOW_DIR)/5_4_fix.odb $(FLOW_SDC) $(FLOW_SETUP) flow/eco_hold.tcl flow/eco_route.tcl flow/router_peak.tcl
+$(FLOW_DIR)/5_5_hold.hash: $(FLOW_HOLD_INPUTS) FORCE
+	$(call flow_hash,$(FLOW_HOLD_INPUTS),$(FLOW_ROUTER_MALLOC))
+$(FLOW_DIR)/5_5_hold.odb: $(FLOW_DIR)/5_5_hold.hash
+	$(call flow_repair_starts,5_5_hold,flow/eco_hold.tcl)
+hold: $(FLOW_DIR)/5_5_hold.odb
 
 # Fill, GDS, DEF and netlist
 # FLOW_FINISH_FROM=5_route finishes the routed database without the ECO,
-# FLOW_FINISH_FROM=5_2_eco without the threshold swaps and the repairs, and
-# FLOW_FINISH_FROM=5_3_vt without the repairs.
-FLOW_FINISH_FROM ?= 5_4_fix
+# FLOW_FINISH_FROM=5_2_eco without the threshold swaps and the repairs,
+# FLOW_FINISH_FROM=5_3_vt without the repairs, and FLOW_FINISH_FROM=5_4_fix
+# without the hold stage.
+FLOW_FINISH_FROM ?= 5_5_hold
 FLOW_FINISH_INPUTS := $(FLOW_DIR)/$(FLOW_FINISH_FROM).odb $(FLOW_SDC) $(FLOW_SETUP) flow/finish.tcl flow/stream.py
 $(FLOW_DIR)/6_final.hash: $(FLOW_FINISH_INPUTS) FORCE
 	$(call flow_hash,$(FLOW_FINISH_INPUTS))
