@@ -9,10 +9,15 @@ registers are defined in the interface specification. These notes give
 what the chip needs to place, connect, time, start and test the six
 copies.
 
-The hand-off views are those of release 1.1, the final database of run 030
-(commit e53620a), which is signed off. Every figure below names its run;
-the clock, power, view and scan figures come from run 030, and a figure
-that names run 012 (the first routed database) was not measured again.
+The hand-off views in the block's ``views`` folder are those of run 037,
+the layout of the current RTL with the four port mends. Run 037 is not
+signed off: its sign-off passes every check that applies and leaves the
+size check open, since the netlist has 102,410 logic cells against at
+most 75,000. The views of release 1.1, the final database of run 030,
+which is signed off, are at commit e53620a. Every figure below names its
+run; the clock, power, view and scan figures come from run 037, and a
+figure that names run 012 (the first routed database) was not measured
+again.
 Every figure that runs through a macro rests on the macros' typical-only
 timing views, so such figures are estimates.
 
@@ -35,11 +40,11 @@ the block, from a clock mux beside its pin that selects ``scan_clk`` when
 
 The chip's clock trees must be balanced to the insertion delay inside the
 block. The table gives it as ``make measure-clocks`` measured it on the
-final database of run 030 (release 1.1) with the sign-off's parasitics, with 5% on-chip
+final database of run 037 with the sign-off's parasitics, with 5% on-chip
 variation: the mean arrival at the registers, which the port budgets count
 from, and the latest arrival at any register or macro clock pin.
 
-.. list-table:: Insertion delay inside the block, run 030
+.. list-table:: Insertion delay inside the block, run 037
    :header-rows: 1
 
    * - Clock
@@ -49,28 +54,28 @@ from, and the latest arrival at any register or macro clock pin.
      - Mean at FF (ps)
      - Latest at FF (ps)
    * - ``core_clk``
-     - 18,791
-     - 303.2
-     - 343.5
-     - 198.2
-     - 231.4
+     - 18,921
+     - 307.9
+     - 334.9
+     - 200.6
+     - 223.0
    * - ``dfi_clk``
      - 950
-     - 174.1
-     - 189.5
-     - 108.0
-     - 125.1
+     - 166.6
+     - 177.9
+     - 103.4
+     - 115.1
    * - ``ring_clk``
      - 211
-     - 132.9
-     - 137.8
-     - 82.0
-     - 85.0
+     - 134.7
+     - 141.2
+     - 83.0
+     - 86.8
 
 Every functional clock is within the specification's 350 ps at SS. In
-scan shift ``scan_clk`` reaches the latest flop after 337.1 ps at SS
-and 220.9 ps at FF, with 71.8 ps of skew at SS, measured on the same
-database (release 1.0: 399.8 ps at SS, over the limit). The skew
+scan shift ``scan_clk`` reaches the latest flop after 328.0 ps at SS
+and 213.6 ps at FF, with 56.9 ps of skew at SS, measured on the same
+database. The skew
 plan's achieved figures are in the document Skew plan, achieved figures. The Liberty views give the
 same trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
 clock pin, without on-chip variation (see Hand-off views).
@@ -82,7 +87,7 @@ Every port is registered right at the edge. The budgets below are the time
 outside the block, and they count from the mean clock arrival at the
 block's registers, as the table above gives it. For example, a scheduler
 input must arrive at the pin by 470 ps after the ``core_clk`` edge at the
-mean register (303.2 ps after the edge at the pin at SS, run 030), so the
+mean register (307.9 ps after the edge at the pin at SS, run 037), so the
 scheduler's own clock-to-output and wire get 470 ps of the 1,176 ps period.
 
 .. list-table:: Port budgets in functional mode (constraints, ``func.sdc``)
@@ -377,7 +382,7 @@ and arrivals. Setup and hold at every input port group, and the
 clock-to-output at every output port group, must agree within 5 ps. It
 also prints each clock's insertion delay as the view gives it.
 
-.. list-table:: Liberty views against the block, run 030 (``make views-check``)
+.. list-table:: Liberty views against the block, run 037 (``make views-check``)
    :header-rows: 1
 
    * - Corner
@@ -386,17 +391,17 @@ also prints each clock's insertion delay as the view gives it.
      - ``dfi_clk`` (ps)
      - ``ring_clk`` (ps)
    * - SS
-     - 0.75 ps
-     - 239.0 to 317.2
-     - 138.0 to 165.6
-     - 104.7 to 122.8
+     - 0.66 ps
+     - 245.2 to 308.6
+     - 132.8 to 155.1
+     - 104.4 to 125.3
    * - FF
-     - 0.78 ps
-     - 158.9 to 215.8
-     - 88.5 to 113.1
-     - 66.7 to 77.5
+     - 0.65 ps
+     - 162.4 to 207.6
+     - 85.5 to 103.7
+     - 66.6 to 78.9
 
-Both views of release 1.1 pass the 5 ps check at every port group. In
+Both views of run 037 pass the 5 ps check at every port group. In
 runs 012 to 023 the views were 5 to 8 ps early at two or three outputs,
 whose output buffers stood up to 171 um from their pins: the model takes
 the wire behind such a buffer as pin load and leaves out its resistance.
@@ -420,27 +425,45 @@ clock-to-output, and for hold it is how much sooner the block's earliest
 output change comes than the view's arc, once with the derates and once
 without them. A positive figure is time that the view gives away.
 
-.. list-table:: Slack given away by the views, worst port group, run 030 (``make view-margins``)
+.. list-table:: Slack given away by the views, worst port group, run 037 (``make view-margins``)
    :header-rows: 1
 
    * - Check
      - SS (ps)
      - FF (ps)
    * - Setup at inputs
-     - 36.1 (``sch_fl_done_ready``)
-     - 19.7 (``sch_grant_ready``)
+     - 37.1 (``sch_fl_done_ready``)
+     - 21.1 (``sch_grant_ready``)
    * - Clock-to-output
-     - 33.4 (``sch_lk1_ready``)
-     - 19.2 (``sch_lk1_ready``)
+     - 37.2 (``sch_fl_ready``)
+     - 21.6 (``sch_fl_ready``)
    * - Hold at inputs
-     - 26.3 (``sch_lk1_addr``)
-     - 15.7 (``sch_lk1_addr``)
-   * - Earliest output change before the view's arc, with on-chip variation
-     - 56.2 (``sch_fl_done_valid``)
-     - 31.2 (``sch_fl_done_valid``)
-   * - Same, without on-chip variation
-     - 30.5 (``sch_fl_done_valid``)
-     - 15.5 (``sch_fl_done_valid``)
+     - 23.4 (``sch_fl_done_ready``)
+     - 15.1 (``sch_fl_done_ready``)
+   * - Earliest output change before the view's arc, with on-chip
+       variation, the four readies
+     - 191.0 (``sch_fl_ready``)
+     - 103.3 (``sch_fl_ready``)
+   * - Same, every other output
+     - 61.8 (``sch_fl_done_valid``)
+     - 34.2 (``sch_fl_done_valid``)
+   * - Same, without on-chip variation, the four readies
+     - 163.2 (``sch_fl_ready``)
+     - 86.8 (``sch_fl_ready``)
+   * - Same, every other output
+     - 34.1 (``sch_fl_done_valid``)
+     - 17.4 (``sch_fl_done_valid``)
+
+The readies' earliest change runs from the core reset synchronizer's
+output through the gate that holds each ready low during a core reset
+(``sch_wr_ready``, ``sch_fl_ready``, ``sch_lk0_ready``, ``sch_lk1_ready``;
+127.7 to 191.0 ps at SS). That synchronizer output rises at a clock edge
+only while the ready registers behind the gate still hold 0 from the
+reset, so the gate's output does not change on that edge: the path is
+structural, and a ready changes at a clock edge only through its own
+register. This rests on reading the RTL; no test or proof shows it. The
+timing tools see the path, so the margin stands in the table below until
+the chip's own analysis sets it aside.
 
 The chip must add the margins below on each copy's ports, or time the
 model with a derate of its own that covers them. They are the figures
@@ -449,13 +472,15 @@ above, rounded up to the next picosecond.
 ==========================================  ======  ======
 Margin on the model                         SS      FF
 ==========================================  ======  ======
-Setup, at inputs and at outputs             37 ps   20 ps
-Hold at the block's inputs                  27 ps   16 ps
-Hold at the chip's flops behind outputs     57 ps   32 ps
+Setup, at inputs and at outputs             38 ps   22 ps
+Hold at the block's inputs                  24 ps   16 ps
+Hold at the chip's flops behind the readies 192 ps  104 ps
+Hold at the chip's flops behind the others  62 ps   35 ps
 ==========================================  ======  ======
 
-Without the derates the output hold figure is 30.5 ps at SS, which is
-what the late-only arc costs by itself, and the derates add the rest.
+Without the derates the output hold figure of the outputs other than the
+readies is 34.1 ps at SS, which is what the late-only arc costs by
+itself, and the derates add the rest.
 Every port is registered at the edge, so no path in these figures crosses
 a macro, but the clock trees also drive the macros' clock pins, whose load
 comes from the typical-only views. The margins are therefore estimates.
@@ -485,14 +510,14 @@ cells. The drop in the package, the bumps and the chip's supply above
 the pads is not in it and has to fit in the chip's budget. Run 015
 measured 1.86% on VDD and 1.67% on VSS on run 012's placed database with
 run 012's workload power, and 1.60% and 1.86% with the rails' bumps
-swapped. On the routed database of run 030 (release 1.1) the sign-off
-measured 2.53% on VDD and 1.84% on VSS (the drop map is
-runs/030-drop-map.png), so the chip's budget above the pads must allow
+swapped. On the routed database of run 037 the sign-off measured 2.47% on
+VDD and 1.85% on VSS (the drop map is runs/037-drop-map.png; release 1.1,
+run 030: 2.53% and 1.84%), so the chip's budget above the pads must allow
 for that much of the block's own drop. These are estimates, since the
 macros have typical views only. The drop analysis
 counts each ``fakeregfile_128x64`` at its Liberty power plus 1.4 mW and
 each ``fakeram_256x64`` at its Liberty power plus 1.2 mW, 75.7 mW for the
-14 macros of 117.3 mW in all (run 030).
+14 macros of 116.3 mW in all (run 037).
 
 Scan
 ----
@@ -504,9 +529,9 @@ load. ``scan_clk`` at 100 MHz then reaches every scan flop through the
 clock muxes. The interface specification gives the exact list of held
 pins. Only shift is a timed mode. The block has 16 chains, each within one
 clock domain, and ``make scan-shift`` shifted a pattern through every
-chain of run 030.
+chain of run 037.
 
-.. list-table:: Scan chains, run 030
+.. list-table:: Scan chains, run 037
    :header-rows: 1
 
    * - Chains
@@ -516,7 +541,7 @@ chain of run 030.
    * - 0 to 12
      - ``scan_in[12:0]``, ``scan_out[12:0]``
      - core
-     - 1,445
+     - 1,455
    * - 13 and 14
      - ``scan_in[14:13]``, ``scan_out[14:13]``
      - ``dfi``
@@ -526,14 +551,16 @@ chain of run 030.
      - ring
      - 207
 
-The chains hold 19,940 flops. The longest, 1,445 flops, sets the shift
-time, 14.45 us a load at 100 MHz. The flops of the reset
+The chains hold 20,070 flops. The longest, 1,455 flops, sets the shift
+time, 14.55 us a load at 100 MHz. The flops of the reset
 synchronizers are on no chain.
 
 Open items
 ----------
 
-Release 1.1 (run 030) is signed off (SIGNOFF PASS), but the chip should
+Run 037, whose views these notes describe, passes every check of its
+sign-off that applies and leaves the size check open (SIGNOFF OPEN), so it
+is not signed off; release 1.1 (run 030) is. Either way the chip should
 plan for the items below, which lie outside the sign-off's checks.
 The block's own list of open items gives each with its figure. Where a row
 names run 012, its figure was not measured again.
@@ -544,23 +571,27 @@ names run 012, its figure was not measured again.
    * - Item
      - What integration sees
    * - Static IR drop
-     - 2.53% on VDD and 1.84% on VSS inside the block at the feed points
-       above (run 030, an estimate on the macros' typical views). The
+     - 2.47% on VDD and 1.85% on VSS inside the block at the feed points
+       above (run 037, an estimate on the macros' typical views). The
        chip's own drop adds to it.
    * - Liberty views and on-chip variation
      - The views leave out the 5% on-chip variation and the 10% macro
-       derate. Against the block's sign-off timing they give up to 36.1 ps
-       of setup slack at SS and 19.7 ps at FF, and 26.3 ps and 15.7 ps of
-       hold slack at the inputs (run 030, ``make view-margins``, an
-       estimate). Each copy's ports need 37 ps and 20 ps of setup margin
-       and 27 ps and 16 ps of hold margin at the chip, or the chip's own
+       derate. Against the block's sign-off timing they give up to 37.1 ps
+       of setup slack at SS and 21.1 ps at FF, and 23.4 ps and 15.1 ps of
+       hold slack at the inputs (run 037, ``make view-margins``, an
+       estimate). Each copy's ports need 38 ps and 22 ps of setup margin
+       and 24 ps and 16 ps of hold margin at the chip, or the chip's own
        derate on the model.
    * - Early clock-to-output
-     - The views give each output its late arrival only. In run 030 the
-       earliest output change of the block comes up to 30.5 ps sooner at
-       SS and 15.5 ps at FF without on-chip variation, and 56.2 ps and
-       31.2 ps with it (``make view-margins``, an estimate), so the chip's
-       hold checks at the block's outputs need 57 ps and 32 ps of margin.
+     - The views give each output its late arrival only. In run 037 the
+       earliest output change of the block, the readies aside, comes up to
+       34.1 ps sooner at SS and 17.4 ps at FF without on-chip variation,
+       and 61.8 ps and 34.2 ps with it (``make view-margins``, an
+       estimate), so the chip's hold checks at those outputs need 62 ps
+       and 35 ps of margin. At the four readies the timing tools see an
+       earlier change through the core reset gate, 191.0 ps and 103.3 ps
+       sooner, which needs 192 ps and 104 ps, or the chip's own analysis
+       of that gate (see Margins at the chip).
    * - Reset pins in the views
      - The views turn the block's bound on ``core_rst_n``, ``dfi_rst_n``
        and ``ring_rst_n`` (one core period from the pin to the reset
@@ -572,5 +603,7 @@ names run 012, its figure was not measured again.
      - No antenna values and no ``SYMMETRY`` statement. The chip's antenna
        check must look at the nets that cross the block's edge in the GDS.
    * - Throughput
-     - 1,000 writes granted per thousand cycles on all 40 workload seeds,
-       but lookups below 1,500 on 17 of them (minimum 1,494.0).
+     - 1,000 writes granted and 1,500 lookups taken per thousand cycles
+       on all 40 workload seeds and all 100 of the longer seed run, on the
+       RTL of run 037's views (commit 17f6674). Release 1.1's RTL took
+       fewer than 1,500 lookups on 17 of 40 seeds (minimum 1,494.0).

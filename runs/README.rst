@@ -307,6 +307,14 @@ only, so every figure that crosses a macro is an estimate as well.
      - 
      - 
      - 
+   * - :doc:`037-repair-stages`
+     - run 035's routed database through the new repair stages: trunk rule width to the minimum on M6 and M7, a driver for the north-west macro taps, driver clones for the slew net, hold on the extracted wires. First start left its five new nets unrouted (lvs opens); second start signed off all but the SS offsets of banks 0 to 3 (35.8 to 38.7 ps); third, with the taps' driver sized on the extracted wires: SIGNOFF OPEN (27 checks pass, size open), every project script passes
+     - +22.3 (sign-off)
+     - 0
+     - +5.0 (sign-off, FF)
+     - 0
+     - 0
+     - 23,922 (hold stage)
 
 How the flow runs
 -----------------
@@ -325,7 +333,14 @@ stage also moves scan_clk's select gate for the core root next to its pin
 and sizes the scan delay chains of the dfi and ring roots again
 (``flow/eco_scan_clock.tcl``). The threshold-swap stage after it mends
 setup that the new wires cost by swapping cells to faster flavours, which
-keeps every wire.
+keeps every wire. Since run 037 two repair stages follow, with their
+routing steps in ``flow/eco_route.tcl``: ``5_4_fix`` makes the edits that
+the sign-off of the routed design asked for (trunk rule width, the north-west
+macro taps' driver, driver clones for slew) and extracts its wires in a
+session of their own, and ``5_5_hold`` sizes the taps' driver and
+repairs hold on that extraction. Both start the global router's
+incremental mode before any edit, so that new nets get guides, and fail
+when a touched net is left without wires.
 
 The detailed router's memory is the live data of the largest group of
 tiles in its iteration 0, plus what glibc keeps of the groups before it

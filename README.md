@@ -13,31 +13,41 @@ The picture shows the placed database of run 035, main with the port
 mends, drawn by `make picture-floorplan` (`flow/picture_floorplan.tcl`).
 The macros stand on the north and south edges in pairs mirrored about
 their pin channels. A cell without a hierarchical name is coloured by the
-nearest named cell on its nets. Release 1.1's routed layout is
-runs/030-final.png.
+nearest named cell on its nets. Run 037 keeps that placement; its routed
+layout is runs/037-final.png (`make picture-final`, M2 to M7), and release
+1.1's is runs/030-final.png.
 
 **Release 1.1 is signed off** against the limits of its day, which let
 the size check allow 150,000 cells. It is commit e53620a, whose database
 is the final one of run 030 (SIGNOFF PASS, 28 checks, and every project
 script passes). With the specification's about 50,000 cells its 102,429
-logic cells miss the size check too. Main has moved on and is not signed off. Its RTL has the
-lookup admission revision (a hold store for blocked lookups, a bounded
-re-lookup wait, a 22-bit ID-table removal key) and four port mends: the
-west readies fall with the core reset pin, the CAM copy count holds 1,056
-copies of one line, a bank read that keeps losing its bank to slot reads
-drops both lookup readies after sixteen cycles, and the ring node forgets
-its READ data when it accepts a READ. The bench, the port cases, the reset
-seeds and the rate runs pass on it (figures below). Its layout, run 035
-(13 threads from an empty folder, commit 69b124a, whose flow and RTL equal
-main's), is routed and signed off with SIGNOFF FAIL: 23 checks pass, and
-four fail on one hold path 1.72 ps short at FF, 30 pins of one 99-load net
-over the slew limit at FF and TT, two DRC markers of rule M6.W.3, and the
-views in `views/`, which are still release 1.1's. Of the project's
-scripts, `make measure` finds the clock pins of hazard banks 0 to 3
-outside their planned offset at FF (core_clk insertion 329.6 ps at SS,
-met), and the scan shift, reset simulation and views check pass
-(runs/035). An ECO round on that database is the next step. The layout figures of the table below
-are therefore still release 1.1's.
+logic cells miss the size check too.
+
+Main has moved on and is not signed off. Its RTL has the lookup admission
+revision (a hold store for blocked lookups, a bounded re-lookup wait, a
+22-bit ID-table removal key) and four port mends: the west readies fall
+with the core reset pin, the CAM copy count holds 1,056 copies of one
+line, a bank read that keeps losing its bank to slot reads drops both
+lookup readies after sixteen cycles, and the ring node forgets its READ
+data when it accepts a READ. The bench, the port cases, the reset seeds
+and the rate runs pass on it (figures below).
+
+Its layout is run 037: the routed database of run 035 (13 threads from an
+empty folder, commit 69b124a, whose RTL equals main's) taken through two
+repair stages on the routed wires. `5_4_fix` sets the clock-trunk rule's
+M6 and M7 width to the layers' minimum, gives the macro taps of hazard
+banks 0 to 3 a driver of their own, and splits one 99-load net among
+clones of its driver; `5_5_hold` sizes that taps' driver on the extracted
+wires and repairs hold to 5 ps. Its sign-off (runs/037-signoff.txt) gives
+SIGNOFF OPEN: every check that applies passes (27), and the size check
+stays open on its pending row, since the netlist has 102,410 logic cells
+against at most 75,000. Only SIGNOFF PASS counts, so this layout is not
+signed off, and no release was made from it. The project's scripts pass
+on it (`make measure`, scan shift, reset simulation, views check; the
+scripts' self-test is in runs/037-repair-stages.rst), and `views/` holds
+its views. The layout figures of
+the table below are run 037's (runs/037-repair-stages.rst).
+
 Open items, in `signoff/pending`: the cell count and the start
 utilization, both over the specification, two lookup cases, and the bench
 rows that name what the bench cannot see. `signoff run --release` was not
@@ -50,26 +60,26 @@ run, since the pending list is not empty.
 | Writes granted, sustained, 8 banks | at least 1,000 a kcycle | 1,000.0 on all 40 seeds (`make bench-seeds`) and all 100 (`scripts/bench_seeds.sh`) on main with the port mends, commit 17f6674; release 1.1 missed one write on seed 63 of 100 | bench `test=workload` |
 | Lookups taken, sustained, 8 banks | at least 1,500 a kcycle | 1,500.0 on all 40 and all 100 seeds on main, commit 17f6674 (release 1.1: below 1,500 on 17 of 40, minimum 1,494.0); random offers at 75% a port hold the rate (`make lookup-rate`, 20 seeds) | bench `test=workload` |
 | Lookup latency without conflicts | at most 6 cycles | at most 6 in the directed cases, replay queue busy included | bench `test=hazard` |
-| Writes in flight | 1,024 | 1,024, CAM high-water 73 of 96 | sign-off bench, run 030 |
+| Writes in flight | 1,024 | 1,024, CAM high-water 77 of 96 | sign-off bench, run 037 |
 | Standard cells | about 50,000 (the sign-off's size check allows 75,000 logic cells) | 111,221 cells after synthesis, 102,410 of them logic by the sign-off's count: missed, listed in `signoff/pending` | run 035 |
 | Utilization, cells over the core outside the macros | 56% at the start | 61.67% at the floorplan: missed, listed in `signoff/pending` and held there by the floorplan check | run 035 |
-| Setup at SS, routed and extracted | 0 ps or better | +14.2 ps (met); +267.5 ps at TT, +355.2 ps at FF | runs/030 |
-| Hold, both modes, SS and FF, routed and extracted | 0 ps or better | met; worst +7.4 ps at FF, in both modes on one path | runs/030 |
-| Detailed routing | no violation | 0 after four iterations of the ECO's router on the touched nets (15.8 minutes on 13 threads) | runs/030 |
-| DRC and LVS | clean | clean (DRC on the sign-off's windows) | runs/030 |
-| Slew at SS | at most 320 ps | met at every corner; worst 286.4 ps at SS | runs/030 |
-| SLVT cells | at most 25% | 12.17% | runs/030 |
-| Global-route overflow | 0 | 0; M2 at 64% and M3 at 57% of their derated tracks | runs/025 (runs 027 and 030 kept its global route) |
-| Skew among unscheduled sinks, core_clk | at most 80 ps | 71.8 ps at SS, 54.0 at FF (met) | runs/030 |
-| Insertion delay, core_clk | at most 350 ps | 343.5 ps at SS, 231.4 at FF (met) | runs/030 |
-| Insertion delay, scan_clk in shift | at most 350 ps | 337.1 ps at SS (met; 399.8 in run 027), 220.9 at FF; skew 71.8 ps | runs/030 |
-| Insertion delay and skew, dfi_clk and ring_clk | 350 and 80 ps | 189.5 and 20.2 ps, 137.8 and 12.8 ps at SS (met) | runs/030 |
-| Planned macro clock offset, 20 ps early | within 15 ps at SS and FF | 24 of 24 pins at SS (10.8 to 28.1 ps) and at FF (6.4 to 17.1 ps), both modes | runs/030 |
-| Hold buffers | under 10% of cell area | 4,249 buffers, 1.70% of standard-cell area | runs/030 |
-| Static IR drop | at most 3% a rail | 2.53% on VDD, 1.84% on VSS (drop map runs/030-drop-map.png) | runs/030 |
-| Scan shift through every chain | every chain | 16 chains, 19,940 flops | runs/030 |
-| Liberty views against the block | within 5 ps at every port group | 0.75 ps at SS, 0.78 ps at FF | runs/030 |
-| Die area, frozen outline | 34,740 um2 | 34,740 um2 | runs/030 |
+| Setup at SS, routed and extracted | 0 ps or better | +22.3 ps (met); +250.9 ps at TT, +337.4 ps at FF | runs/037 |
+| Hold, both modes, SS and FF, routed and extracted | 0 ps or better | met; worst +5.0 ps at FF, in both modes on one scan path | runs/037 |
+| Detailed routing | no violation | 0 after four iterations of the hold stage's router on its 12 touched nets (17 minutes on 13 threads) | runs/037 |
+| DRC and LVS | clean | clean (DRC on the sign-off's 74 windows of 368) | runs/037 |
+| Slew at SS | at most 320 ps | met at every corner; worst 261.7 ps at SS, 278.8 ps at FF | runs/037 |
+| SLVT cells | at most 25% | 12.60% | runs/037 |
+| Global-route overflow | 0 | 0; M2 at 63.65% and M3 at 56.14% of their derated tracks | runs/035 (run 037 kept its global route) |
+| Skew among unscheduled sinks, core_clk | at most 80 ps | 56.9 ps at SS, 40.4 at FF (met) | runs/037 |
+| Insertion delay, core_clk | at most 350 ps | 334.9 ps at SS, 223.0 at FF (met) | runs/037 |
+| Insertion delay, scan_clk in shift | at most 350 ps | 328.0 ps at SS (met), 213.6 at FF; skew 56.9 ps | runs/037 |
+| Insertion delay and skew, dfi_clk and ring_clk | 350 and 80 ps | 177.9 and 14.7 ps, 141.2 and 15.9 ps at SS (met) | runs/037 |
+| Planned macro clock offset, 20 ps early | within 15 ps at SS and FF | 24 of 24 pins at SS (16.4 to 27.0 ps) and at FF (10.0 to 20.0 ps), both modes | runs/037 |
+| Hold buffers | under 10% of cell area | 3,750 buffers, 1.50% of standard-cell area | runs/037 |
+| Static IR drop | at most 3% a rail | 2.47% on VDD, 1.85% on VSS (drop map runs/037-drop-map.png) | runs/037 |
+| Scan shift through every chain | every chain | 16 chains, 20,070 flops | runs/037 |
+| Liberty views against the block | within 5 ps at every port group | 0.66 ps at SS, 0.65 ps at FF | runs/037 |
+| Die area, frozen outline | 34,740 um2 | 34,740 um2 | runs/037 |
 
 Timing figures are from the sign-off's own extraction of the routed
 design. Every path through a macro, the power and the IR drop rest on the
@@ -177,6 +187,21 @@ in runs/README.rst.
 
 A stage is rebuilt when the content of its inputs changes, not their dates.
 `build/` may be a link to a cache folder.
+
+The probes and patches in `tests/probes` are not part of the flow, the
+build or CI. Each ran on the flow of the commit named here, against the
+databases that its run record names; at other commits it may need changes.
+
+| Probe or patch | What it did | Commit |
+|---|---|---|
+| `clock_root_probe.diff` | patch of the tree stage: the ungated root buffer out and the gated root beside its mux (run 036), not taken | 7fbd823 |
+| `scan_select_probe.tcl` | ECO probe: scan_clk's core select gate moved to its pin on a routed database (run 030), since taken into `flow/eco_scan_clock.tcl` | 1c50122 |
+| `icg_swap.tcl` | clock gates one size up in SLVT ahead of the tree stage (run 014) | a08ec46 |
+| `eco_readback.tcl` | the router's reading of an unchanged routed database (runs 022 and 023) | 1bb6bc8 |
+| `route_memory.tcl` | the routing stage's router alone, for its memory and time (run 031) | 160e8d2 |
+| `grid_drop.tcl`, `power_units.tcl` | static drop of a grid at the bumps (run 015), and power by unit | 834044e |
+| `parasitics_correlation.tcl`, `path_table.py`, `layer_rc_fit.py` | slack on estimates against extraction, and the layer RC fit | 19209df |
+| `wire_dump.tcl` | the wires of two databases, net by net (run 027) | df035bb |
 
 ## Repository
 
