@@ -334,3 +334,15 @@ Project scripts on the final database, with the sign-off's parasitics:
        time from the core reset synchronizer's output
    * - ``make skew-plan SKEW_PLAN_RUN=037``
      - wrote the skew plan's achieved figures
+   * - ``make measure-selftest``
+     - pass, 18 items: the clock, cell, scan and view scripts pass on this
+       database and fail on their bad inputs (clock and cell limits at
+       zero, a far offset plan, one chain tied low and one with a flop
+       bypassed, a view written with the port driver)
+
+The sign-off's drc check samples 74 of the die's 368 windows of 10 um.
+Two more runs of that check alone on the same GDS with other samples
+(``signoff run signoff/wct.toml --only drc --seed 7`` and ``--seed 11``,
+each with its own ``--out``) passed as well, so 222 window draws passed
+in all; the windows of the three samples may overlap, and the rest of the
+die was not checked by the deck.
