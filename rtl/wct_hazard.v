@@ -522,7 +522,9 @@ module wct_hazard #(
     // Write port room
     //
     // A read that has lost its bank to inserts for fifteen cycles in a row
-    // closes the write port, so inserts cannot starve a lookup. Each insert
+    // closes the write port, so inserts cannot starve a lookup. The port
+    // stays closed until no read waits for that bank, so the inserts do not
+    // take it back after the first read that gets through. Each insert
     // takes a given bank with odds of 1 in 4, and at seven cycles random
     // traffic closed the port a few times in 4,000 cycles, each time costing
     // a write that the port never makes up.
@@ -535,7 +537,7 @@ module wct_hazard #(
             always @(posedge clk) begin
                 if (!rst_n) begin
                     lost <= 4'd0;
-                end else if (read_want[b] && bank_busy[b]) begin
+                end else if (read_want[b] && (bank_busy[b] || lost == 4'd15)) begin
                     if (lost != 4'd15) begin
                         lost <= lost + 4'd1;
                     end

@@ -939,7 +939,9 @@ module wct_replay #(
     // spare paths, so a port that keeps one bank busy would hold a waiting
     // read forever. After sixteen cycles in which reads wait for a bank and
     // no path read goes to it, both lookup ports drop their readies and the
-    // stage register holds its re-lookup, until a path read reaches the bank.
+    // stage register holds its re-lookup, until no read waits for that bank.
+    // The count stays at its limit while reads still want the bank, so the
+    // slot reads do not take it back after the first path read.
     wire [BANKS-1:0] bank_starved;
 
     generate
@@ -951,7 +953,7 @@ module wct_replay #(
             always @(posedge clk) begin
                 if (!rst_n) begin
                     bank_wait <= 4'd0;
-                end else if (read_want[b] && !path_sent[b]) begin
+                end else if (read_want[b] && (!path_sent[b] || bank_starved[b])) begin
                     if (!bank_starved[b]) begin
                         bank_wait <= bank_wait + 4'd1;
                     end
