@@ -413,10 +413,13 @@ If each lookup hits a write on its own, the number held at once is close
 to Poisson with mean 11.4 (standard deviation 3.4). Blocked lookups wait in
 the hold store, and those that find it full wait in their queue entries
 (section Replay). The queue of 26 has about eight entries to spare beyond
-the lookups in flight (see below), so the ports close only when more than
-the store size plus eight are held. The table gives the share of blocked
-lookups that find a store of n entries full (n or more held) and the share
-that meet closed ports (n + 8 or more held). The last column is the full
+the lookups in flight (see below), so at the sustained rate the ports close
+only when more than the store size plus eight are held. The store takes in
+one blocked read a cycle, so a burst of blocked lookups on both ports
+closes them sooner (interface specification, section Lookups). The table
+gives, at the sustained rate, the share of blocked lookups that find a
+store of n entries full (n or more held) and the share that meet closed
+ports (n + 8 or more held). The last column is the full
 share when blocked lookups come in pairs with the same mean, as two reads
 of one freshly written line do:
 
