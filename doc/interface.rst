@@ -334,8 +334,8 @@ no spare-path read for 16 cycles in a row, for example because slot reads
 of later lookups or re-lookups keep it, both lookup readies fall and
 re-lookups wait until a spare path reads that bank (the table above).
 Lookups already transferred still read their banks, so the read waits a
-few cycles beyond the sixteen. In the port cases of a starved read the
-longest wait from transfer to answer was 26 cycles.
+few cycles beyond the sixteen. A lookup that meets a bank conflict has its
+result at most 60 cycles after its transfer.
 
 A blocked read is held by the tracker. Exactly one ``sch_rel_valid`` with
 the port and tag of the read follows every ``block``, once no write that

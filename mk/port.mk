@@ -8,10 +8,12 @@ PORT_FILES := tb/wct_ref_model.sv tb/wct_tb_clocks.sv tb/wct_scoreboard.sv tb/wc
 	tests/lookup/wct_lookup_sched.sv tests/port/wct_port_ring.sv tests/port/wct_port_tb.sv
 PORT_DEPS := $(PORT_FILES) $(wildcard tests/port/*.svh) $(PORT_DIR)/rtl_dir
 
-# Extra plusargs for every case, for example PORT_ARGS="+wait_bound=48"
+# Extra plusargs for every case, for example PORT_ARGS="+trace". The lookup
+# wait bound is not one of them, since it is read from the interface.
 PORT_ARGS ?=
+PORT_INTERFACE ?= doc/interface.rst
 
-.PHONY: port-cases port-build
+.PHONY: port-cases port-build port-bound-selftest
 
 PORT_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(PORT_JOBS) -Itb -Itests/port \
 	--top-module $(PORT_TOP)
@@ -35,5 +37,30 @@ $(PORT_DIR)/banks%/V$(PORT_TOP): $(PORT_DEPS) $(LOOKUP_RTL_DIR)/wct.f $(LOOKUP_R
 
 port-build: $(PORT_DIR)/V$(PORT_TOP) $(PORT_DIR)/banks6/V$(PORT_TOP)
 
-port-cases: port-build tests/port/run_cases.sh
-	tests/port/run_cases.sh $(PORT_DIR) $(PORT_DIR)/cases $(PORT_JOBS) "$(PORT_CASES)" $(PORT_ARGS)
+port-cases: port-bound-selftest port-build tests/port/run_cases.sh
+	PORT_INTERFACE=$(PORT_INTERFACE) tests/port/run_cases.sh $(PORT_DIR) $(PORT_DIR)/cases $(PORT_JOBS) \
+		"$(PORT_CASES)" $(PORT_ARGS)
+
+# Wait bound extraction, on the interface and on two broken copies of it
+PORT_BOUND_SENTENCE := A\s+lookup\s+that\s+meets\s+a\s+bank\s+conflict\s+has\s+its\s+result\s+at\s+most\s+
+PORT_SELFTEST_DIR := $(PORT_DIR)/bound-selftest
+
+port-bound-selftest: tests/port/wait_bound.sh tests/port/run_cases.sh $(PORT_INTERFACE)
+	@mkdir -p $(PORT_SELFTEST_DIR)
+	@bound=$$(tests/port/wait_bound.sh $(PORT_INTERFACE)) || exit 1; \
+		echo "port-bound-selftest: $(PORT_INTERFACE) gives $$bound cycles"
+	@perl -0pe 's/$(PORT_BOUND_SENTENCE)\S+\s+cycles\s+after\s+its\s+transfer\.//' $(PORT_INTERFACE) \
+		> $(PORT_SELFTEST_DIR)/no_sentence.rst
+	@perl -0pe 's/($(PORT_BOUND_SENTENCE))\S+/$${1}sixty/' $(PORT_INTERFACE) > $(PORT_SELFTEST_DIR)/word.rst
+	@for bad in no_sentence word; do \
+		if said=$$(tests/port/wait_bound.sh $(PORT_SELFTEST_DIR)/$$bad.rst 2>&1); then \
+			echo "port-bound-selftest FAIL: $$bad.rst gave a bound of $$said"; exit 1; \
+		fi; \
+		echo "port-bound-selftest: $$bad.rst refused ($$said)"; \
+	done
+	@if said=$$(PORT_INTERFACE=$(PORT_SELFTEST_DIR)/no_sentence.rst tests/port/run_cases.sh $(PORT_DIR) \
+			$(PORT_SELFTEST_DIR)/cases 1 tests/cases/starve_slot.txt 2>&1); then \
+		echo "port-bound-selftest FAIL: the port cases ran without a bound"; exit 1; \
+	fi; \
+	echo "port-bound-selftest: port cases on no_sentence.rst refused ($$said)"
+	@echo "port-bound-selftest PASS"

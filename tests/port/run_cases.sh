@@ -2,6 +2,7 @@
 # Directed port cases, one case file each
 # usage: tests/port/run_cases.sh BUILD_DIR OUT_DIR JOBS "CASE_FILES" [PLUSARGS...]
 # A case file with banks=6 runs on BUILD_DIR/banks6, any other on BUILD_DIR.
+# Every case gets +wait_bound from the interface (PORT_INTERFACE).
 
 set -u
 
@@ -19,6 +20,17 @@ if [ -z "${cases// }" ]; then
     echo "FAIL  no case files given"
     exit 1
 fi
+
+# Lookup wait bound
+interface=${PORT_INTERFACE:-$(dirname "$0")/../../doc/interface.rst}
+case " $extra" in
+    *" +wait_bound="*)
+        echo "FAIL  +wait_bound is taken from $interface and cannot be given"
+        exit 1 ;;
+esac
+bound=$("$(dirname "$0")/wait_bound.sh" "$interface" 2>&1) || { echo "$bound"; exit 1; }
+echo "lookup wait bound $bound cycles, from $interface"
+extra="$extra +wait_bound=$bound"
 
 # Every case file and binary must exist before anything runs
 status=0

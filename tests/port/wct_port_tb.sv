@@ -136,7 +136,7 @@ module wct_port_tb;
   string case_file = "";
   string test = "";
   int    seed = 1;               // plusarg
-  int    wait_bound = 64;        // plusarg, longest wait for any lookup result
+  int    wait_bound = -1;        // plusarg, from the interface, section Lookups
   bit    trace = 0;              // plusarg
   int    banks = 8;
   int    copies = 0;
@@ -156,6 +156,9 @@ module wct_port_tb;
   int    repeats = 4;
   int    limit0 = 195;
   int    limit1 = 90;
+  int    lookup_every = 4;
+  int    completion_min = 60;
+  int    completion_max = 200;
   int    watchdog_us = 500;
 
   int    checks_failed = 0;
@@ -442,6 +445,7 @@ module wct_port_tb;
   `include "wct_port_hot_line.svh"
   `include "wct_port_starve.svh"
   `include "wct_port_fetch.svh"
+  `include "wct_port_queued.svh"
 
   // Case file of key=value lines and # comments
 
@@ -478,6 +482,9 @@ module wct_port_tb;
       "repeats":        set_number(key, value, repeats);
       "limit0":         set_number(key, value, limit0);
       "limit1":         set_number(key, value, limit1);
+      "lookup_every":   set_number(key, value, lookup_every);
+      "completion_min": set_number(key, value, completion_min);
+      "completion_max": set_number(key, value, completion_max);
       "watchdog_us":    set_number(key, value, watchdog_us);
       default:          model.fail($sformatf("case file: unknown key %s", key));
     endcase
@@ -510,7 +517,7 @@ module wct_port_tb;
   initial begin
     if ($value$plusargs("case=%s", case_file)) ;
     if ($value$plusargs("seed=%d", seed)) ;
-    if ($value$plusargs("wait_bound=%d", wait_bound)) ;
+    if (!$value$plusargs("wait_bound=%d", wait_bound)) wait_bound = -1;
     if ($test$plusargs("trace")) trace = 1;
     void'($urandom(seed));
     model.banks = HAZARD_BANKS;
@@ -526,11 +533,19 @@ module wct_port_tb;
     model.test_name = test;
     $display("port case: %s, test %s, seed %0d, %0d banks, wait bound %0d cycles", case_file, test, seed,
              HAZARD_BANKS, wait_bound);
+
+    // The bound is the interface's figure, so a run without it must not pass
+    if (wait_bound <= 0) begin
+      check("wait_bound", 0, "no lookup wait bound given (+wait_bound=N, N above 0)");
+      model.finish();
+    end
+
     if (banks != HAZARD_BANKS) begin
       check("banks", 0, $sformatf("the case needs %0d banks, the binary is built at %0d", banks, HAZARD_BANKS));
       model.finish();
     end
-    if (!(test inside {"hot_line", "starve_slot", "starve_relookup", "fetch_after_read"})) begin
+    if (!(test inside {"hot_line", "starve_slot", "starve_relookup", "fetch_after_read", "queued_relookup",
+                       "queued_insert", "queued_pair"})) begin
       model.fail($sformatf("unknown test %s", test));
       model.finish();
     end
@@ -548,6 +563,9 @@ module wct_port_tb;
           "starve_slot":      test_starve_slot();
           "starve_relookup":  test_starve_relookup();
           "fetch_after_read": test_fetch_after_read();
+          "queued_relookup":  test_queued_relookup();
+          "queued_insert":    test_queued_insert();
+          "queued_pair":      test_queued_pair();
           default: ;
         endcase
         cycles(PIPE_CYCLES + 8);
