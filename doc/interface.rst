@@ -325,17 +325,35 @@ can stay on the port and transfer when ready returns.
        with no spare-path read reaching its bank, for example while the
        other port or re-lookups keep that bank busy
      - both
-     - until a spare-path read reaches that bank
+     - until no read waits for that bank
 
-A read that meets a bank conflict waits for a spare read path. When
-inserts have taken its bank for 15 cycles in a row, the write readies fall
-until the inserts already transferred have passed. When its bank has had
-no spare-path read for 16 cycles in a row, for example because slot reads
-of later lookups or re-lookups keep it, both lookup readies fall and
-re-lookups wait until a spare path reads that bank (the table above).
-Lookups already transferred still read their banks, so the read waits a
-few cycles beyond the sixteen. A lookup that meets a bank conflict has its
-result at most 60 cycles after its transfer.
+A read that meets a bank conflict waits for a spare read path. There are
+two, one for banks 0 to 3 and one for banks 4 to 7, and each reads one
+waiting read a cycle from a bank that no slot read or insert takes. Two
+guards keep a bank from being taken away from its waiting reads for good.
+When inserts have taken a read's bank for 15 cycles in a row, the write
+readies fall. When a bank has had no spare-path read for 16 cycles in a
+row while reads wait for it, for example because slot reads of later
+lookups or re-lookups keep it, both lookup readies fall and re-lookups
+wait (the table above). Each guard holds until no read waits for that
+bank, so the reads queued behind the first one are read too. Lookups and
+writes already transferred still take their banks for a few cycles.
+
+A lookup that meets a bank conflict has its result at most 51 cycles after
+its transfer with eight hazard banks, and at most 77 cycles with six or
+seven. The figure adds the count of sixteen and the readies' delay (21
+cycles), one spare-path read for each other queue entry that can wait in
+the same path group (25 with eight banks, 51 with six or seven, where both
+reads of one lookup can fall in group 0), and five cycles from the read to
+the result. It holds when the guards see the wait, and three patterns
+escape them. Spare-path reads for later reads of the same bank that reach
+it before the count of sixteen is complete clear the count, and then the
+wait has no bound. Inserts that leave the bank free once in every fifteen
+cycles or more often let one waiting read through in each free cycle, so
+the wait grows by about fifteen cycles for each read ahead. A port whose
+conflict-free answers keep a late answer from it frees a cycle only after
+sixteen, so the wait grows by about 23 cycles for each late answer ahead
+on that port.
 
 A blocked read is held by the tracker. Exactly one ``sch_rel_valid`` with
 the port and tag of the read follows every ``block``, once no write that

@@ -47,13 +47,15 @@ PORT_SELFTEST_DIR := $(PORT_DIR)/bound-selftest
 
 port-bound-selftest: tests/port/wait_bound.sh tests/port/run_cases.sh $(PORT_INTERFACE)
 	@mkdir -p $(PORT_SELFTEST_DIR)
-	@bound=$$(tests/port/wait_bound.sh $(PORT_INTERFACE)) || exit 1; \
-		echo "port-bound-selftest: $(PORT_INTERFACE) gives $$bound cycles"
-	@perl -0pe 's/$(PORT_BOUND_SENTENCE)\S+\s+cycles\s+after\s+its\s+transfer\.//' $(PORT_INTERFACE) \
+	@for banks in 8 6; do \
+		bound=$$(tests/port/wait_bound.sh $(PORT_INTERFACE) $$banks) || exit 1; \
+		echo "port-bound-selftest: $(PORT_INTERFACE) gives $$bound cycles at $$banks banks"; \
+	done
+	@perl -0pe 's/$(PORT_BOUND_SENTENCE)[^.]*\.//' $(PORT_INTERFACE) \
 		> $(PORT_SELFTEST_DIR)/no_sentence.rst
 	@perl -0pe 's/($(PORT_BOUND_SENTENCE))\S+/$${1}sixty/' $(PORT_INTERFACE) > $(PORT_SELFTEST_DIR)/word.rst
 	@for bad in no_sentence word; do \
-		if said=$$(tests/port/wait_bound.sh $(PORT_SELFTEST_DIR)/$$bad.rst 2>&1); then \
+		if said=$$(tests/port/wait_bound.sh $(PORT_SELFTEST_DIR)/$$bad.rst 8 2>&1); then \
 			echo "port-bound-selftest FAIL: $$bad.rst gave a bound of $$said"; exit 1; \
 		fi; \
 		echo "port-bound-selftest: $$bad.rst refused ($$said)"; \

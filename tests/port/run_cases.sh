@@ -28,9 +28,11 @@ case " $extra" in
         echo "FAIL  +wait_bound is taken from $interface and cannot be given"
         exit 1 ;;
 esac
-bound=$("$(dirname "$0")/wait_bound.sh" "$interface" 2>&1) || { echo "$bound"; exit 1; }
-echo "lookup wait bound $bound cycles, from $interface"
-extra="$extra +wait_bound=$bound"
+declare -A bound
+for banks in 8 6; do
+    bound[$banks]=$("$(dirname "$0")/wait_bound.sh" "$interface" $banks 2>&1) || { echo "${bound[$banks]}"; exit 1; }
+    echo "lookup wait bound at $banks banks ${bound[$banks]} cycles, from $interface"
+done
 
 # Every case file and binary must exist before anything runs
 status=0
@@ -45,12 +47,17 @@ for file in $cases; do
     banks=$(sed -n 's/^banks=\([0-9]*\)[[:space:]]*$/\1/p' "$file" | tail -1)
     binary=$build/$top
     [ -n "$banks" ] && [ "$banks" != 8 ] && binary=$build/banks$banks/$top
+    if [ -z "${bound[${banks:-8}]:-}" ]; then
+        echo "FAIL  no lookup wait bound for $file at ${banks:-8} banks"
+        status=1
+        continue
+    fi
     if [ ! -x "$binary" ]; then
         echo "FAIL  no binary at $binary for $file"
         status=1
         continue
     fi
-    runs+=("$name $file $binary")
+    runs+=("$name $file $binary ${bound[${banks:-8}]}")
 done
 [ "$status" -ne 0 ] && exit 1
 
@@ -59,7 +66,7 @@ rm -f "$out"/*.log "$out"/*.rc
 
 export out extra seed limit
 printf '%s\n' "${runs[@]}" | xargs -P "$jobs" -L 1 sh -c \
-    'timeout "$limit" "$3" +case="$2" +seed="$seed" $extra > "$out/$1.log" 2>&1;
+    'timeout "$limit" "$3" +case="$2" +seed="$seed" +wait_bound="$4" $extra > "$out/$1.log" 2>&1;
      echo $? > "$out/$1.rc"' sh
 
 known='^(port case: |FIGURE [a-z0-9_]+ -?[0-9.]+$|CHECK [a-z0-9_]+ (pass|FAIL): |ERROR |TRACE |lookups [0-9]+ blocks |errors [0-9]+$|BENCH (PASS|FAIL)$|- )'
