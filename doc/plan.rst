@@ -325,7 +325,7 @@ cycle missed 1.176 ns by 183 ps. Only lookups that meet a bank conflict see
 the extra cycle; the six-cycle bound is for conflict-free lookups.
 
 A read that has lost its bank to inserts for 15 cycles in a row closes the
-write port until the inserts in flight have passed. At one write a cycle
+write port until no read waits for that bank. At one write a cycle
 an insert takes a given bank with odds of 1 in 4, so a waiting read meets
 such a run about once in 10^9 cycles. The first limit of 7 came about once
 in 16,000 and closed the port on 6 of 40 seeds of the workload run, each
@@ -336,11 +336,16 @@ paths, so a port that reads one bank in every cycle, or a crowd of woken
 re-lookups of one line, would hold a waiting read there forever. Each bank
 therefore counts the cycles in which reads wait for it and no spare-path
 read reaches it. At sixteen, both lookup readies fall and the stage
-register holds its re-lookup until a spare path reads that bank. The slot
-reads of lookups already transferred still go out, so the six-cycle bound
-of conflict-free lookups holds. Under the sustained workload and the
-saturation bench the count never reaches sixteen, because a waiting bank
-is free in about half of the cycles.
+register holds its re-lookup until no read waits for that bank. Both
+counts stay at their limit while reads want the bank, so that the slot
+reads or the inserts cannot take the bank back once the first waiting read
+gets through. The slot reads of lookups already transferred still go out, so
+the six-cycle bound of conflict-free lookups holds. Under the sustained
+workload and the saturation bench the count never reaches sixteen,
+because a waiting bank is free in about half of the cycles. The bound on
+the wait of a lookup that meets a conflict, and the patterns that the
+counts do not see, are given in the interface specification, section
+Lookups.
 
 Each entry has a ``direct`` bit that stays set when both of its reads left
 from its slot in the cycle after it started. Only such entries take the
