@@ -11,16 +11,16 @@ wct,bench_lookups_per_kcycle,1500
 wct,bench_window_end_ns,6381.8
 wct,bench_window_start_ns,1677.8
 wct,bench_writes_per_kcycle,1000
-wct,cell_area_um2,18164.8
+wct,cell_area_um2,18171.9
 wct,core_area_um2,33125.8
 wct,die_area_um2,34740.1
 wct,excepted_endpoints,358
 wct,exceptions,22
-wct,hold_slack_ns,0.00502
+wct,hold_slack_ns,0.004934
 wct,max_delays_ns,1.176
 wct,period_ns,1.176
-wct,power_mw,116.299
-wct,setup_slack_ns,0.022285
-wct,synth_cells,111207
+wct,power_mw,116.298
+wct,setup_slack_ns,0.022114
+wct,synth_cells,111452
 wct,timed_endpoints,84516
-wct,wire_length_um,806468
+wct,wire_length_um,806991
