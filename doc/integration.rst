@@ -9,13 +9,13 @@ registers are defined in the interface specification. These notes give
 what the chip needs to place, connect, time, start and test the six
 copies.
 
-The hand-off views in the block's ``views`` folder are those of run 037,
-the layout of the current RTL with the four port mends. Run 037 is not
-signed off: its sign-off passes every check that applies and leaves the
-size check open, since the netlist has 102,410 logic cells against at
-most 75,000. The views of release 1.1, the final database of run 030,
+The hand-off views in the block's ``views`` folder are those of run 038,
+the layout of the current RTL with the four port mends and the starvation
+mend. Run 038 is not signed off: its sign-off passes every check that
+applies and leaves the size check open, since the netlist has 102,590
+logic cells against at most 75,000. The views of release 1.1, the final database of run 030,
 which is signed off, are at commit e53620a. Every figure below names its
-run; the clock, power, view and scan figures come from run 037, and a
+run; the clock, power, view and scan figures come from run 038, and a
 figure that names run 012 (the first routed database) was not measured
 again.
 Every figure that runs through a macro rests on the macros' typical-only
@@ -40,11 +40,11 @@ the block, from a clock mux beside its pin that selects ``scan_clk`` when
 
 The chip's clock trees must be balanced to the insertion delay inside the
 block. The table gives it as ``make measure-clocks`` measured it on the
-final database of run 037 with the sign-off's parasitics, with 5% on-chip
+final database of run 038 with the sign-off's parasitics, with 5% on-chip
 variation: the mean arrival at the registers, which the port budgets count
 from, and the latest arrival at any register or macro clock pin.
 
-.. list-table:: Insertion delay inside the block, run 037
+.. list-table:: Insertion delay inside the block, run 038
    :header-rows: 1
 
    * - Clock
@@ -56,9 +56,9 @@ from, and the latest arrival at any register or macro clock pin.
    * - ``core_clk``
      - 18,921
      - 307.9
-     - 334.9
+     - 335.3
      - 200.6
-     - 223.0
+     - 223.3
    * - ``dfi_clk``
      - 950
      - 166.6
@@ -73,8 +73,8 @@ from, and the latest arrival at any register or macro clock pin.
      - 86.8
 
 Every functional clock is within the specification's 350 ps at SS. In
-scan shift ``scan_clk`` reaches the latest flop after 328.0 ps at SS
-and 213.6 ps at FF, with 56.9 ps of skew at SS, measured on the same
+scan shift ``scan_clk`` reaches the latest flop after 328.4 ps at SS
+and 213.8 ps at FF, with 57.3 ps of skew at SS, measured on the same
 database. The skew
 plan's achieved figures are in the document Skew plan, achieved figures. The Liberty views give the
 same trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
@@ -87,7 +87,7 @@ Every port is registered right at the edge. The budgets below are the time
 outside the block, and they count from the mean clock arrival at the
 block's registers, as the table above gives it. For example, a scheduler
 input must arrive at the pin by 470 ps after the ``core_clk`` edge at the
-mean register (307.9 ps after the edge at the pin at SS, run 037), so the
+mean register (307.9 ps after the edge at the pin at SS, run 038), so the
 scheduler's own clock-to-output and wire get 470 ps of the 1,176 ps period.
 
 .. list-table:: Port budgets in functional mode (constraints, ``func.sdc``)
@@ -382,7 +382,7 @@ and arrivals. Setup and hold at every input port group, and the
 clock-to-output at every output port group, must agree within 5 ps. It
 also prints each clock's insertion delay as the view gives it.
 
-.. list-table:: Liberty views against the block, run 037 (``make views-check``)
+.. list-table:: Liberty views against the block, run 038 (``make views-check``)
    :header-rows: 1
 
    * - Corner
@@ -392,16 +392,16 @@ also prints each clock's insertion delay as the view gives it.
      - ``ring_clk`` (ps)
    * - SS
      - 0.66 ps
-     - 245.2 to 308.6
+     - 245.2 to 309.0
      - 132.8 to 155.1
      - 104.4 to 125.3
    * - FF
      - 0.65 ps
-     - 162.4 to 207.6
+     - 162.4 to 207.9
      - 85.5 to 103.7
      - 66.6 to 78.9
 
-Both views of run 037 pass the 5 ps check at every port group. In
+Both views of run 038 pass the 5 ps check at every port group. In
 runs 012 to 023 the views were 5 to 8 ps early at two or three outputs,
 whose output buffers stood up to 171 um from their pins: the model takes
 the wire behind such a buffer as pin load and leaves out its resistance.
@@ -425,7 +425,7 @@ clock-to-output, and for hold it is how much sooner the block's earliest
 output change comes than the view's arc, once with the derates and once
 without them. A positive figure is time that the view gives away.
 
-.. list-table:: Slack given away by the views, worst port group, run 037 (``make view-margins``)
+.. list-table:: Slack given away by the views, worst port group, run 038 (``make view-margins``)
    :header-rows: 1
 
    * - Check
@@ -510,14 +510,14 @@ cells. The drop in the package, the bumps and the chip's supply above
 the pads is not in it and has to fit in the chip's budget. Run 015
 measured 1.86% on VDD and 1.67% on VSS on run 012's placed database with
 run 012's workload power, and 1.60% and 1.86% with the rails' bumps
-swapped. On the routed database of run 037 the sign-off measured 2.47% on
-VDD and 1.85% on VSS (the drop map is runs/037-drop-map.png; release 1.1,
+swapped. On the routed database of run 038 the sign-off measured 2.47% on
+VDD and 1.85% on VSS (the drop map is runs/038-drop-map.png; release 1.1,
 run 030: 2.53% and 1.84%), so the chip's budget above the pads must allow
 for that much of the block's own drop. These are estimates, since the
 macros have typical views only. The drop analysis
 counts each ``fakeregfile_128x64`` at its Liberty power plus 1.4 mW and
 each ``fakeram_256x64`` at its Liberty power plus 1.2 mW, 75.7 mW for the
-14 macros of 116.3 mW in all (run 037).
+14 macros of 116.3 mW in all (run 038).
 
 Scan
 ----
@@ -529,9 +529,9 @@ load. ``scan_clk`` at 100 MHz then reaches every scan flop through the
 clock muxes. The interface specification gives the exact list of held
 pins. Only shift is a timed mode. The block has 16 chains, each within one
 clock domain, and ``make scan-shift`` shifted a pattern through every
-chain of run 037.
+chain of run 038.
 
-.. list-table:: Scan chains, run 037
+.. list-table:: Scan chains, run 038
    :header-rows: 1
 
    * - Chains
@@ -558,7 +558,7 @@ synchronizers are on no chain.
 Open items
 ----------
 
-Run 037, whose views these notes describe, passes every check of its
+Run 038, whose views these notes describe, passes every check of its
 sign-off that applies and leaves the size check open (SIGNOFF OPEN), so it
 is not signed off; release 1.1 (run 030) is. Either way the chip should
 plan for the items below, which lie outside the sign-off's checks.
@@ -572,18 +572,18 @@ names run 012, its figure was not measured again.
      - What integration sees
    * - Static IR drop
      - 2.47% on VDD and 1.85% on VSS inside the block at the feed points
-       above (run 037, an estimate on the macros' typical views). The
+       above (run 038, an estimate on the macros' typical views). The
        chip's own drop adds to it.
    * - Liberty views and on-chip variation
      - The views leave out the 5% on-chip variation and the 10% macro
        derate. Against the block's sign-off timing they give up to 37.1 ps
        of setup slack at SS and 21.1 ps at FF, and 23.4 ps and 15.1 ps of
-       hold slack at the inputs (run 037, ``make view-margins``, an
+       hold slack at the inputs (run 038, ``make view-margins``, an
        estimate). Each copy's ports need 38 ps and 22 ps of setup margin
        and 24 ps and 16 ps of hold margin at the chip, or the chip's own
        derate on the model.
    * - Early clock-to-output
-     - The views give each output its late arrival only. In run 037 the
+     - The views give each output its late arrival only. In run 038 the
        earliest output change of the block, the readies aside, comes up to
        34.1 ps sooner at SS and 17.4 ps at FF without on-chip variation,
        and 61.8 ps and 34.2 ps with it (``make view-margins``, an
@@ -603,7 +603,16 @@ names run 012, its figure was not measured again.
      - No antenna values and no ``SYMMETRY`` statement. The chip's antenna
        check must look at the nets that cross the block's edge in the GDS.
    * - Throughput
-     - 1,000 writes granted and 1,500 lookups taken per thousand cycles
-       on all 40 workload seeds and all 100 of the longer seed run, on the
-       RTL of run 037's views (commit 17f6674). Release 1.1's RTL took
-       fewer than 1,500 lookups on 17 of 40 seeds (minimum 1,494.0).
+     - 1,000 writes granted per thousand cycles on all 40 workload seeds,
+       on the RTL of run 038's views (commit dd8034e). Lookups taken fall
+       short of 1,500 per thousand cycles on 9 of the 40 seeds, minimum
+       1,496.0, against 5 seeds and 1,499.0 on the RTL before the
+       starvation mend (runs/038). Release 1.1's RTL took fewer than 1,500
+       on 17 of 40 seeds (minimum 1,494.0).
+   * - Lookup wait after a bank conflict
+     - The interface specification, section Lookups, bounds it from
+       transfer to result where the starvation guards see the wait, and
+       names three patterns of traffic that they do not see. In those the
+       wait is longer, and where spare-path reads for later lookups keep
+       reaching the bank it has no bound. A scheduler that times out
+       lookups must allow for this.

@@ -315,6 +315,14 @@ only, so every figure that crosses a macro is an estimate as well.
      - 0
      - 0
      - 23,922 (hold stage)
+   * - :doc:`038-starvation-mend-eco`
+     - run 037's routed database through the functional ECO stage ``5_6_rtl``: the starvation mend of commit dd8034e as 81 cells on the routed wires, one router start with no violation left; SIGNOFF OPEN (27 checks pass, size open), every project script passes
+     - +22.1 (sign-off)
+     - 0
+     - +4.9 (sign-off, FF)
+     - 0
+     - 0
+     - 18,172 (sign-off)
 
 How the flow runs
 -----------------
@@ -340,7 +348,11 @@ macro taps' driver, driver clones for slew) and extracts its wires in a
 session of their own, and ``5_5_hold`` sizes the taps' driver and
 repairs hold on that extraction. Both start the global router's
 incremental mode before any edit, so that new nets get guides, and fail
-when a touched net is left without wires.
+when a touched net is left without wires. Since run 038 the functional ECO
+stage ``5_6_rtl`` (``flow/eco_rtl.tcl``) follows with the same routing
+steps. It puts an RTL change into the routed database, and the layout's
+synthesis reads ``rtl/`` with that change taken out by
+``flow/layout_rtl.patch``, so that the stages before it keep their hashes.
 
 The detailed router's memory is the live data of the largest group of
 tiles in its iteration 0, plus what glibc keeps of the groups before it

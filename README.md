@@ -13,8 +13,8 @@ The picture shows the placed database of run 035, main with the port
 mends, drawn by `make picture-floorplan` (`flow/picture_floorplan.tcl`).
 The macros stand on the north and south edges in pairs mirrored about
 their pin channels. A cell without a hierarchical name is coloured by the
-nearest named cell on its nets. Run 037 keeps that placement; its routed
-layout is runs/037-final.png (`make picture-final`, M2 to M7), and release
+nearest named cell on its nets. Run 038 keeps that placement; its routed
+layout is runs/038-final.png (`make picture-final`, M2 to M7), and release
 1.1's is runs/030-final.png.
 
 **Release 1.1 is signed off** against the limits of its day, which let
@@ -25,60 +25,75 @@ logic cells miss the size check too.
 
 Main has moved on and is not signed off. Its RTL has the lookup admission
 revision (a hold store for blocked lookups, a bounded re-lookup wait, a
-22-bit ID-table removal key) and four port mends: the west readies fall
-with the core reset pin, the CAM copy count holds 1,056 copies of one
-line, a bank read that keeps losing its bank to slot reads drops both
-lookup readies after sixteen cycles, and the ring node forgets its READ
-data when it accepts a READ. The bench, the port cases, the reset seeds
-and the rate runs pass on it (figures below).
+22-bit ID-table removal key), four port mends and the starvation mend.
+The port mends: the west readies fall with the core reset pin, the CAM
+copy count holds 1,056 copies of one line, a bank read that keeps losing
+its bank to slot reads drops both lookup readies after sixteen cycles,
+and the ring node forgets its READ data when it accepts a READ. The
+starvation mend holds both starvation guards until no read waits for the
+bank, so a read queued behind other reads of its bank is bounded too
+(interface specification, section Lookups, which states the bound and the
+patterns that the guards do not see). The sign-off's bench, the port cases
+and the 200 reset seeds pass on it. The 40-seed workload run misses the
+lookup rate on 9 seeds, against 5 before the starvation mend (figures
+below).
 
-Its layout is run 037: the routed database of run 035 (13 threads from an
-empty folder, commit 69b124a, whose RTL equals main's) taken through two
-repair stages on the routed wires. `5_4_fix` sets the clock-trunk rule's
-M6 and M7 width to the layers' minimum, gives the macro taps of hazard
-banks 0 to 3 a driver of their own, and splits one 99-load net among
-clones of its driver; `5_5_hold` sizes that taps' driver on the extracted
-wires and repairs hold to 5 ps. Its sign-off (runs/037-signoff.txt) gives
-SIGNOFF OPEN: every check that applies passes (27), and the size check
-stays open on its pending row, since the netlist has 102,410 logic cells
-against at most 75,000. Only SIGNOFF PASS counts, so this layout is not
-signed off, and no release was made from it. Every project script passes
-on it (`make measure`, scan shift, reset simulation, views check, and the
-scripts' self-test), and `views/` holds its views. The layout figures of
-the table below are run 037's (runs/037-repair-stages.rst).
+Its layout is run 038. The routed database of run 035 (13 threads from
+an empty folder, commit 69b124a, the RTL before the starvation mend) goes
+through two repair stages on the routed wires and a functional ECO.
+`5_4_fix` sets the clock-trunk rule's M6 and M7 width to the layers'
+minimum, gives the macro taps of hazard banks 0 to 3 a driver of their
+own, and splits one 99-load net among clones of its driver. `5_5_hold`
+sizes that taps' driver on the extracted wires and repairs hold to 5 ps
+(run 037). `5_6_rtl` puts the starvation mend into the routed database
+with 81 cells (run 038). The layout's synthesis reads `rtl/` with the mend
+taken out again by `flow/layout_rtl.patch`, so its stages keep their
+hashes, and the sign-off proves the final netlist equal to the synthesis
+of `rtl/` as it stands. Its sign-off (runs/038-signoff.txt) gives SIGNOFF
+OPEN: every check that applies passes (27), and the size check
+stays open on its pending row, since the netlist has 102,590 logic
+cells against at most 75,000. Only SIGNOFF PASS counts, so this layout is
+not signed off, and no release was made from it. Every project script
+passes on it (`make measure`, scan shift, reset simulation, views check,
+and the scripts' self-test), and `views/` holds its views. The layout
+figures of the table below are run 038's
+(runs/038-starvation-mend-eco.rst).
 
 Open items, in `signoff/pending`: the cell count and the start
 utilization, both over the specification, two lookup cases, and the bench
 rows that name what the bench cannot see. `signoff run --release` was not
-run, since the pending list is not empty.
+run, since the pending list is not empty. Two more lie outside the
+sign-off's checks: the lookup rate on 9 of the 40 workload seeds, and the
+lookup wait in the three patterns of traffic that the starvation guards
+do not see, one of which has no bound (runs/038).
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Writes granted, sustained, 8 banks | at least 1,000 a kcycle | 1,000.0 on all 40 seeds (`make bench-seeds`) and all 100 (`scripts/bench_seeds.sh`) on main with the port mends, commit 17f6674; release 1.1 missed one write on seed 63 of 100 | bench `test=workload` |
-| Lookups taken, sustained, 8 banks | at least 1,500 a kcycle | 1,500.0 on all 40 and all 100 seeds on main, commit 17f6674 (release 1.1: below 1,500 on 17 of 40, minimum 1,494.0); random offers at 75% a port hold the rate (`make lookup-rate`, 20 seeds) | bench `test=workload` |
+| Writes granted, sustained, 8 banks | at least 1,000 a kcycle | 1,000.0 on all 40 seeds (`make bench-seeds`) on main with the starvation mend, commit dd8034e, and on the RTL before it; release 1.1 missed one write on seed 63 of 100 | bench `test=workload` |
+| Lookups taken, sustained, 8 banks | at least 1,500 a kcycle | 1,500.0 on seed 1, which the sign-off's bench runs; `make bench-seeds` on main, commit dd8034e: minimum 1,496.0, below 1,500 on 9 of 40 seeds (missed), against 1,499.0 on 5 of 40 before the starvation mend (runs/038; release 1.1: below on 17 of 40, minimum 1,494.0). Random offers at 75% a port are all taken (`make lookup-rate`, 20 seeds, accepted minimum 1,485.8 a kcycle against 1,485.8 offered) | bench `test=workload` |
 | Lookup latency without conflicts | at most 6 cycles | at most 6 in the directed cases, replay queue busy included | bench `test=hazard` |
-| Writes in flight | 1,024 | 1,024, CAM high-water 77 of 96 | sign-off bench, run 037 |
-| Standard cells | about 50,000 (the sign-off's size check allows 75,000 logic cells) | 111,221 cells after synthesis, 102,410 of them logic by the sign-off's count: missed, listed in `signoff/pending` | run 035 |
+| Writes in flight | 1,024 | 1,024, CAM high-water 77 of 96 | sign-off bench, run 038 |
+| Standard cells | about 50,000 (the sign-off's size check allows 75,000 logic cells) | 111,452 cells after synthesis, 102,590 of them logic by the sign-off's count: missed, listed in `signoff/pending` | runs/038 |
 | Utilization, cells over the core outside the macros | 56% at the start | 61.67% at the floorplan: missed, listed in `signoff/pending` and held there by the floorplan check | run 035 |
-| Setup at SS, routed and extracted | 0 ps or better | +22.3 ps (met); +250.9 ps at TT, +337.4 ps at FF | runs/037 |
-| Hold, both modes, SS and FF, routed and extracted | 0 ps or better | met; worst +5.0 ps at FF, in both modes on one scan path | runs/037 |
-| Detailed routing | no violation | 0 after four iterations of the hold stage's router on its 12 touched nets (17 minutes on 13 threads) | runs/037 |
-| DRC and LVS | clean | clean (DRC on the sign-off's 74 windows of 368) | runs/037 |
-| Slew at SS | at most 320 ps | met at every corner; worst 261.7 ps at SS, 278.8 ps at FF | runs/037 |
-| SLVT cells | at most 25% | 12.60% | runs/037 |
-| Global-route overflow | 0 | 0; M2 at 63.65% and M3 at 56.14% of their derated tracks | runs/035 (run 037 kept its global route) |
-| Skew among unscheduled sinks, core_clk | at most 80 ps | 56.9 ps at SS, 40.4 at FF (met) | runs/037 |
-| Insertion delay, core_clk | at most 350 ps | 334.9 ps at SS, 223.0 at FF (met) | runs/037 |
-| Insertion delay, scan_clk in shift | at most 350 ps | 328.0 ps at SS (met), 213.6 at FF; skew 56.9 ps | runs/037 |
-| Insertion delay and skew, dfi_clk and ring_clk | 350 and 80 ps | 177.9 and 14.7 ps, 141.2 and 15.9 ps at SS (met) | runs/037 |
-| Planned macro clock offset, 20 ps early | within 15 ps at SS and FF | 24 of 24 pins at SS (16.4 to 27.0 ps) and at FF (10.0 to 20.0 ps), both modes | runs/037 |
-| Hold buffers | under 10% of cell area | 3,750 buffers, 1.50% of standard-cell area | runs/037 |
-| Static IR drop | at most 3% a rail | 2.47% on VDD, 1.85% on VSS (drop map runs/037-drop-map.png) | runs/037 |
-| Scan shift through every chain | every chain | 16 chains, 20,070 flops | runs/037 |
-| Liberty views against the block | within 5 ps at every port group | 0.66 ps at SS, 0.65 ps at FF | runs/037 |
-| Die area, frozen outline | 34,740 um2 | 34,740 um2 | runs/037 |
+| Setup at SS, routed and extracted | 0 ps or better | +22.1 ps (met); +251.4 ps at TT, +337.1 ps at FF | runs/038 |
+| Hold, both modes, SS and FF, routed and extracted | 0 ps or better | met; worst +4.9 ps at FF, in both modes on one scan path | runs/038 |
+| Detailed routing | no violation | 0 after four iterations of the functional ECO's router on its 218 touched nets (19 minutes on 13 threads) | runs/038 |
+| DRC and LVS | clean | clean (DRC on the sign-off's 74 windows of 368) | runs/038 |
+| Slew at SS | at most 320 ps | met at every corner; worst 261.7 ps at SS, 278.8 ps at FF | runs/038 |
+| SLVT cells | at most 25% | 12.59% | runs/038 |
+| Global-route overflow | 0 | 0; M2 at 63.65% and M3 at 56.14% of their derated tracks | runs/035 (runs 037 and 038 kept its global route) |
+| Skew among unscheduled sinks, core_clk | at most 80 ps | 57.3 ps at SS, 40.7 at FF (met) | runs/038 |
+| Insertion delay, core_clk | at most 350 ps | 335.3 ps at SS, 223.3 at FF (met) | runs/038 |
+| Insertion delay, scan_clk in shift | at most 350 ps | 328.4 ps at SS (met), 213.8 at FF; skew 57.3 ps | runs/038 |
+| Insertion delay and skew, dfi_clk and ring_clk | 350 and 80 ps | 177.9 and 14.7 ps, 141.2 and 15.9 ps at SS (met) | runs/038 |
+| Planned macro clock offset, 20 ps early | within 15 ps at SS and FF | 24 of 24 pins at SS (16.4 to 27.0 ps) and at FF (10.0 to 20.1 ps), both modes | runs/038 |
+| Hold buffers | under 10% of cell area | 3,750 buffers, 1.50% of standard-cell area | runs/038 |
+| Static IR drop | at most 3% a rail | 2.47% on VDD, 1.85% on VSS (drop map runs/038-drop-map.png) | runs/038 |
+| Scan shift through every chain | every chain | 16 chains, 20,070 flops | runs/038 |
+| Liberty views against the block | within 5 ps at every port group | 0.66 ps at SS, 0.65 ps at FF | runs/038 |
+| Die area, frozen outline | 34,740 um2 | 34,740 um2 | runs/038 |
 
 Timing figures are from the sign-off's own extraction of the routed
 design. Every path through a macro, the power and the IR drop rest on the
@@ -113,8 +128,9 @@ reasons and a review (doc/design_review.rst); they take synthesis to
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only SIGNOFF PASS counts as signed off. It also uses Yosys with `read_slang`,
-OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make, Python 3 and, for
-`make model`, rumur (Debian package). The ASAP7 platform of
+OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make, GNU patch (Debian
+package, which `.ci/run` installs where it is missing), Perl, Python 3 and,
+for `make model`, rumur (Debian package). The ASAP7 platform of
 OpenROAD-flow-scripts is read where it lies (`$FLOW_HOME`).
 
 ## Test command
@@ -158,11 +174,12 @@ in runs/README.rst.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `place` | one flow stage each, saved as a database in `build/wct` |
+| `make synth`, `floorplan`, `place` | one flow stage each, saved as a database in `build/wct`; `synth` reads `rtl/` with `flow/layout_rtl.patch` applied, the RTL of the layout before its functional ECO |
+| `make synth-rtl` | synthesis of `rtl/` as it stands (`build/wct/rtl_synth`), which the sign-off compares with the final netlist |
 | `make area-units` | standard-cell area by unit with the unit levels kept, beside the flat synthesis (`build/wct/reports/area_units.txt`; stops on a missing unit or an unreadable report) |
 | `make cts` | clock trees and macro taps (`4_1_cts`), scan reorder and hold repair (`4_cts`) |
 | `make global-route`, `route` | global routing with setup and hold repair (`5_1_grt`), detailed routing (`5_route`) |
-| `make eco`, `vt-swap`, `fix`, `finish` | ECO on the routed database, routing the touched nets again (`5_2_eco`), threshold swaps for setup on its extracted wires (`5_3_vt`), the last repairs (`5_4_fix`: trunk wire width, driver clones for slew, a driver for the north-west macro taps, hold), fill, GDS, DEF, netlist and SPEF (`6_final`) |
+| `make eco`, `vt-swap`, `fix`, `hold`, `eco-rtl`, `finish` | ECO on the routed database, routing the touched nets again (`5_2_eco`), threshold swaps for setup on its extracted wires (`5_3_vt`), the last repairs (`5_4_fix`: trunk wire width, driver clones for slew, a driver for the north-west macro taps), hold on their extracted wires (`5_5_hold`), the starvation mend as a functional ECO (`5_6_rtl`), fill, GDS, DEF, netlist and SPEF (`6_final`) |
 | `make picture`, `picture-final`, `picture-congestion` | layout pictures of the placed and final databases, and the wire-demand heat map of the global routes |
 | `make picture-floorplan` | the placed database with the macros labelled and the cells coloured by unit (`PICTURE_FLOORPLAN_ODB` and `PICTURE_FLOORPLAN` name the database and the picture) |
 | `make bench` | every bench run outside sign-off |
