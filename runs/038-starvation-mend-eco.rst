@@ -6,9 +6,9 @@ that reached a starved bank, so the slot reads or the inserts took the
 bank back and a read with other reads of its bank ahead of it waited
 about twenty cycles for each of them (the port cases ``queued_*``: 120 to
 310 cycles). Commit dd8034e keeps each count at its limit while reads
-want the bank. Run 037's layout was signed off but for the size, so the
-mend goes into its routed database as a functional ECO rather than a new
-run.
+want the bank. Run 037's layout passed every sign-off check but the
+size, so the mend goes into its routed database as a functional ECO
+rather than a new run.
 
 How the ECO is built
 --------------------
@@ -35,8 +35,8 @@ separate nets, so it gets an AND2 of its own. That is 81 cells: 16 NOR4,
 Before routing, the sign-off's equivalence check ran on the stage's placed
 database against the synthesis of the mended RTL (``--only equiv``) and
 passed 6 of 6. On run 037's final database the count flops' D pins had at
-least 137.4 ps of setup slack and 30.9 ps of hold slack over both corners, so one more
-gate in front of them was not expected to matter.
+least 137.4 ps of setup slack and 30.9 ps of hold slack over both
+corners, so one more gate in front of them was not expected to matter.
 
 Stage ``5_6_rtl``
 -----------------
