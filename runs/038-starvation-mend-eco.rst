@@ -183,8 +183,18 @@ cycles, and conflict-free answers that keep a late answer from its port.
 A count that runs while reads want the bank, whatever the path reads,
 bounded the directed pattern at 28 cycles but took the workload's lookups
 to 1,404 to 1,440 a kcycle and its writes below 1,000 on 4 seeds, so it
-was not taken. These figures come from benches outside the repository and
-are not repeated by any target.
+was not taken. In the workload the guard fires 0 to 2 times a seed, for
+example when inserts and slot reads between them keep a bank pair busy
+for 12 cycles, and with the mend the readies then stay low for 5 to 12
+cycles against 2 to 5 before it. Rules that count more than cycles
+without a path read fired on 30 or more of the 40 seeds. A rule that
+keeps the reads waiting when the count reaches 15 and sets the count back
+to 13 at each path read until they are read kept the workload at the
+level before the mend (1,499.0, 5 seeds below) but let queued_pair wait
+53 cycles at eight banks, and a 128-cycle age limit on each queue entry
+on top of it bounded the directed pattern at 138 cycles. Neither is in
+the RTL. These figures come from benches outside the repository and are
+not repeated by any target.
 
 The ECO's ``want`` nets are named in ``flow/eco_rtl.tcl`` as run 037's
 database has them. Any change upstream of ``5_6_rtl`` renames them, and
