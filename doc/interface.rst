@@ -325,35 +325,49 @@ can stay on the port and transfer when ready returns.
        with no spare-path read reaching its bank, for example while the
        other port or re-lookups keep that bank busy
      - both
-     - until no read waits for that bank
+     - until every read then waiting for that bank has been read, rising
+       while spare-path reads reach the bank
+   * - A lookup has had no result for 100 cycles since it took its queue
+       entry (the write ready falls too)
+     - both
+     - until that lookup's result goes out
 
 A read that meets a bank conflict waits for a spare read path. There are
 two, one for banks 0 to 3 and one for banks 4 to 7, and each reads one
-waiting read a cycle from a bank that no slot read or insert takes. Two
-guards keep a bank from being taken away from its waiting reads for good.
+waiting read a cycle, round robin among the queue entries, from a bank
+that no slot read or insert takes. Three guards keep the wait bounded.
 When inserts have taken a read's bank for 15 cycles in a row, the write
-readies fall. When a bank has had no spare-path read for 16 cycles in a
-row while reads wait for it, for example because slot reads of later
-lookups or re-lookups keep it, both lookup readies fall and re-lookups
-wait (the table above). Each guard holds until no read waits for that
-bank, so the reads queued behind the first one are read too. Lookups and
-writes already transferred still take their banks for a few cycles.
+readies fall until no read waits for that bank. When a bank has had no
+spare-path read for 16 cycles in a row while reads wait for it, for
+example because slot reads of later lookups or re-lookups keep it, both
+lookup readies fall and re-lookups wait (the table above). The reads that
+wait for the bank at that point are kept, and until each of them has been
+read, a spare-path read to the bank lets the readies rise again only for
+as long as such reads keep coming, and they fall again two cycles after
+the last. Neither count sees every wait. Spare-path reads can keep
+serving later reads of a bank while an older read loses its turn, inserts
+can leave a bank free once in a while, and a late answer loses its port
+to prompt answers. The third guard therefore works per lookup. A lookup
+that has had no result for 100 cycles since it took its queue entry
+closes both lookup ports and the write port until its result goes out.
+Lookups and writes already transferred still take their banks for a few
+cycles.
 
-A lookup that meets a bank conflict has its result at most 51 cycles after
-its transfer with eight hazard banks, and at most 77 cycles with six or
-seven. The figure adds the count of sixteen and the readies' delay (21
-cycles), one spare-path read for each other queue entry that can wait in
-the same path group (25 with eight banks, 51 with six or seven, where both
-reads of one lookup can fall in group 0), and five cycles from the read to
-the result. It holds when the guards see the wait, and three patterns
-escape them. Spare-path reads for later reads of the same bank that reach
-it before the count of sixteen is complete clear the count, and then the
-wait has no bound. Inserts that leave the bank free once in every fifteen
-cycles or more often let one waiting read through in each free cycle, so
-the wait grows by about fifteen cycles for each read ahead. A port whose
-conflict-free answers keep a late answer from it frees a cycle only after
-sixteen, so the wait grows by about 23 cycles for each late answer ahead
-on that port.
+A lookup that meets a bank conflict has its result at most 161 cycles
+after its transfer with eight hazard banks, and at most 187 cycles with
+six or seven. Counted in edges after the transfer, the lookup's age count
+reaches 100 at edge 102. The readies and the write readies have fallen,
+and the lookups and inserts already transferred have taken their banks,
+by the fourth edge after that, from which no slot read or insert takes a
+bank. Each spare path then reads one waiting read a cycle, and its round
+robin reaches every queue entry once before it comes back to any. With
+eight banks the two reads of a lookup lie in different halves, so its read
+comes by the 26th path read, 29 cycles after the limit. With six or seven
+both reads can lie in banks 0 to 3 and need two rounds, so they come by
+the 52nd, 55 cycles after the limit. The result leaves at most five cycles
+after the read, and a late answer can wait for the answers of the other 25
+entries on its port. That gives 102 + 29 + 5 + 25 = 161 and
+102 + 55 + 5 + 25 = 187 cycles.
 
 A blocked read is held by the tracker. Exactly one ``sch_rel_valid`` with
 the port and tag of the read follows every ``block``, once no write that

@@ -336,16 +336,29 @@ paths, so a port that reads one bank in every cycle, or a crowd of woken
 re-lookups of one line, would hold a waiting read there forever. Each bank
 therefore counts the cycles in which reads wait for it and no spare-path
 read reaches it. At sixteen, both lookup readies fall and the stage
-register holds its re-lookup until no read waits for that bank. Both
-counts stay at their limit while reads want the bank, so that the slot
-reads or the inserts cannot take the bank back once the first waiting read
-gets through. The slot reads of lookups already transferred still go out, so
-the six-cycle bound of conflict-free lookups holds. Under the sustained
-workload and the saturation bench the count never reaches sixteen,
-because a waiting bank is free in about half of the cycles. The bound on
-the wait of a lookup that meets a conflict, and the patterns that the
-counts do not see, are given in the interface specification, section
-Lookups.
+register holds its re-lookup. The reads that wait for the bank at that edge
+are kept in a register of one bit an entry. Until each of them has been
+read, a spare-path read to the bank sets the count back to thirteen, so the
+readies come back while the paths keep reading the bank and fall again two
+cycles after the last path read. Without the kept reads, the first path
+read would clear the count, and the slot reads would take the bank from
+the reads queued behind it. Holding the readies low until no read at all
+waits for the bank also bounds those reads, but new reads of a busy bank
+keep arriving, and that cost up to four lookups a kcycle on the 40 seeds
+of the workload (``make bench-seeds``, commit dd8034e). The write port's count stays at its limit while reads want the
+bank. The slot reads of lookups already transferred still go out, so the
+six-cycle bound of conflict-free lookups holds.
+
+The counts see a bank, not a read, and three kinds of wait get past them.
+Spare-path reads can keep serving later reads of a bank while the round
+robin finds an older read's bank busy at each of its turns, inserts can
+leave the bank free once in every fifteen cycles, and a late answer loses
+its port to prompt answers. Each queue entry therefore also counts the
+cycles of its lookup, up to 100 (seven bits). A lookup that reaches 100
+without its result closes both lookup ports and the write port until its
+result goes out. Once nothing new takes a bank, the spare paths read every
+waiting read within a lap of the round robin. The bound that follows is
+derived in the interface specification, section Lookups.
 
 Each entry has a ``direct`` bit that stays set when both of its reads left
 from its slot in the cycle after it started. Only such entries take the

@@ -461,6 +461,8 @@ module wct_hazard #(
     end
 
     // Replay queue
+    wire lookup_overdue;
+
     wct_replay #(
         .HAZARD_BANKS (HAZARD_BANKS),
         .ENTRIES      (REPLAY_ENTRIES),
@@ -516,7 +518,8 @@ module wct_hazard #(
         .rel_port          (rel_port),
         .rel_tag           (rel_tag),
         .lk0_room          (lk0_room),
-        .lk1_room          (lk1_room)
+        .lk1_room          (lk1_room),
+        .overdue           (lookup_overdue)
     );
 
     // Write port room
@@ -552,12 +555,14 @@ module wct_hazard #(
 
     // The CAM count lags a cycle, so we keep seven entries for the insert
     // placed at the last edge, the three in the pipeline and three more that
-    // the port may already have let through.
+    // the port may already have let through. The port also closes while a
+    // lookup in the replay queue is overdue, so that no insert takes its
+    // bank.
     always @(posedge clk) begin
         if (!rst_n) begin
             ins_room <= 1'b0;
         end else begin
-            ins_room <= sweep_done && (cam_in_use <= 7'd89) && !(|starved);
+            ins_room <= sweep_done && (cam_in_use <= 7'd89) && !(|starved) && !lookup_overdue;
         end
     end
 

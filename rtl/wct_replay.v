@@ -72,7 +72,8 @@ module wct_replay #(
     output reg  [5:0]                 rel_tag,
 
     output reg                        lk0_room,
-    output reg                        lk1_room
+    output reg                        lk1_room,
+    output wire                       overdue
 );
 
     localparam BANKS      = HAZARD_BANKS;
@@ -192,6 +193,7 @@ module wct_replay #(
     wire [ENTRIES*8-1:0]  want_high;
     wire [ENTRIES*10-1:0] key_low;
     wire [ENTRIES*10-1:0] key_high;
+    wire [ENTRIES-1:0]    overdue_entry;
 
     // Allocation
     wire [ENTRIES-1:0] lowest_free;
@@ -721,6 +723,19 @@ module wct_replay #(
             assign on_port1[e]      = port;
             assign blocking[e]      = block;
 
+            // Cycles since the lookup took this entry, up to its result
+            reg [6:0] lookup_age;
+
+            always @(posedge clk) begin
+                if (!rst_n || (state != LOOKUP)) begin
+                    lookup_age <= 7'd0;
+                end else if (lookup_age != 7'd100) begin
+                    lookup_age <= lookup_age + 7'd1;
+                end
+            end
+
+            assign overdue_entry[e] = (lookup_age == 7'd100);
+
             assign want_low[8*e +: 8]  = (live && pending[0] && !fresh[e]) ? decode(bank0) : 8'd0;
             assign want_high[8*e +: 8] = (live && pending[1] && !fresh[e]) ? decode(bank1) : 8'd0;
             assign key_low[10*e +: 10]  = {bank0, set0};
@@ -939,24 +954,49 @@ module wct_replay #(
     // spare paths, so a port that keeps one bank busy would hold a waiting
     // read forever. After sixteen cycles in which reads wait for a bank and
     // no path read goes to it, both lookup ports drop their readies and the
-    // stage register holds its re-lookup, until no read waits for that bank.
-    // The count stays at its limit while reads still want the bank, so the
-    // slot reads do not take it back after the first path read.
+    // stage register holds its re-lookup. The reads that wait for the bank
+    // at that edge are kept, and until each of them has been read, a path
+    // read to the bank only takes the count back to thirteen: the readies
+    // rise while the path reads the bank and fall again after two cycles
+    // without. The first path read therefore does not let the slot reads
+    // take the bank back from the reads queued behind it.
     wire [BANKS-1:0] bank_starved;
 
     generate
+        genvar k;
         for (b = 0; b < BANKS; b = b + 1) begin : g_bank_wait
-            reg [3:0] bank_wait;
+            reg  [3:0]         bank_wait;
+            reg                armed;
+            reg  [ENTRIES-1:0] queued;
+            wire [ENTRIES-1:0] waiters;
+            wire [ENTRIES-1:0] queued_left;
 
+            for (k = 0; k < ENTRIES; k = k + 1) begin : g_waiter
+                assign waiters[k] = want_low[8*k+b] || want_high[8*k+b];
+            end
+
+            assign queued_left     = queued & waiters;
             assign bank_starved[b] = (bank_wait == 4'd15);
 
             always @(posedge clk) begin
                 if (!rst_n) begin
                     bank_wait <= 4'd0;
-                end else if (read_want[b] && (!path_sent[b] || bank_starved[b])) begin
-                    if (!bank_starved[b]) begin
+                    armed     <= 1'b0;
+                    queued    <= {ENTRIES{1'b0}};
+                end else if (armed) begin
+                    queued <= queued_left;
+                    if (!(|queued_left)) begin
+                        armed     <= 1'b0;
+                        bank_wait <= 4'd0;
+                    end else if (path_sent[b]) begin
+                        bank_wait <= 4'd13;
+                    end else if (!bank_starved[b]) begin
                         bank_wait <= bank_wait + 4'd1;
                     end
+                end else if (read_want[b] && !path_sent[b]) begin
+                    bank_wait <= bank_wait + 4'd1;
+                    queued    <= waiters;
+                    armed     <= (bank_wait == 4'd14);
                 end else begin
                     bank_wait <= 4'd0;
                 end
@@ -964,7 +1004,17 @@ module wct_replay #(
         end
     endgenerate
 
-    wire starving = |bank_starved;
+    // A lookup whose result has not gone out 100 cycles after it took its
+    // entry closes both lookup ports and, through the hazard unit, the write
+    // port, until its result goes out. The counts miss three kinds of wait:
+    // path reads to the bank that serve later reads while an older one
+    // loses its pick, inserts that leave the bank free once in a while, and
+    // a late answer that loses its port to prompt answers. This limit
+    // bounds them all. At 100 the bound of the interface specification
+    // (section Lookups) stays below 200 cycles at six banks.
+    assign overdue = |overdue_entry;
+
+    wire starving = (|bank_starved) || overdue;
 
     // A re-lookup that has waited eight cycles for an idle slot drops port 1
     // for one cycle, which leaves a slot idle three cycles later. At 75%

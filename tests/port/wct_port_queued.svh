@@ -174,3 +174,62 @@
     report_wait("queued_pair", start, bank_a);
     drain("queued_pair");
   endtask
+
+  // Input D. Port 0 offers a fresh line in every cycle, of bank_a except
+  // in the side cycles. Port 1 offers burst lines of bank_a from cycle
+  // meet_at. From eight cycles later it offers a line of bank_a in every
+  // eighth cycle and, four cycles after each, a line of bank_b, and those
+  // are the side cycles, in which port 0 offers bank_b too. Only the side
+  // cycles leave bank_a free of slot reads. The waiting reads of bank_b
+  // share a path group with those of bank_a and move its round-robin
+  // pointer, so a free cycle can go to a later read of bank_a while the
+  // oldest one waits, and each such path read clears the bank's count.
+  task automatic test_queued_overtake();
+    int start;
+    int waited;
+
+    $display("port case: queued_overtake passes when every lookup has its result within %0d cycles of its transfer",
+             wait_bound);
+    configure();
+    start = results.size();
+    for (int c = 0; c < pattern_cycles; c++) begin
+      int phase = (c - meet_at) % 8;
+      bit side = c >= meet_at + 8 && phase == 4;
+      bit port1_turn = (c >= meet_at && c < meet_at + burst) || (c >= meet_at + 8 && phase inside {0, 4});
+
+      if (u_sched.backlog(0) < 2) u_sched.push_lookup(0, line_in_bank(side ? bank_b : bank_a));
+      if (port1_turn && u_sched.backlog(1) < 2) u_sched.push_lookup(1, line_in_bank(side ? bank_b : bank_a));
+      cycles(1);
+    end
+    wait_results(3000, waited);
+
+    report_wait("queued_overtake", start, bank_a);
+    drain("queued_overtake");
+  endtask
+
+  // Input E. For burst cycles from meet_at both ports offer a fresh line of
+  // bank_a, so every port-1 read of that stretch loses both banks to port 0
+  // and waits for the spare paths. Port 0 then falls silent and port 1
+  // offers a fresh line of bank_b in every cycle until pattern_cycles. The
+  // prompt answers of bank_b take port 1 ahead of the late answers of
+  // bank_a, which leave one at a time through the port's sixteen-cycle drop.
+  task automatic test_queued_late();
+    int start;
+    int waited;
+
+    $display("port case: queued_late passes when every lookup has its result within %0d cycles of its transfer",
+             wait_bound);
+    configure();
+    start = results.size();
+    for (int c = 0; c < pattern_cycles; c++) begin
+      bit crowd = c >= meet_at && c < meet_at + burst;
+
+      if (crowd && u_sched.backlog(0) < 2) u_sched.push_lookup(0, line_in_bank(bank_a));
+      if (c >= meet_at && u_sched.backlog(1) < 2) u_sched.push_lookup(1, line_in_bank(crowd ? bank_a : bank_b));
+      cycles(1);
+    end
+    wait_results(3000, waited);
+
+    report_wait("queued_late", start, bank_a);
+    drain("queued_late");
+  endtask

@@ -154,6 +154,7 @@ module wct_port_tb;
   int    gap_first = 2;
   int    gap_last = 2;
   int    repeats = 4;
+  int    burst = 3;
   int    limit0 = 195;
   int    limit1 = 90;
   int    lookup_every = 4;
@@ -480,6 +481,7 @@ module wct_port_tb;
       "gap_first":      set_number(key, value, gap_first);
       "gap_last":       set_number(key, value, gap_last);
       "repeats":        set_number(key, value, repeats);
+      "burst":          set_number(key, value, burst);
       "limit0":         set_number(key, value, limit0);
       "limit1":         set_number(key, value, limit1);
       "lookup_every":   set_number(key, value, lookup_every);
@@ -545,7 +547,7 @@ module wct_port_tb;
       model.finish();
     end
     if (!(test inside {"hot_line", "starve_slot", "starve_relookup", "fetch_after_read", "queued_relookup",
-                       "queued_insert", "queued_pair"})) begin
+                       "queued_insert", "queued_pair", "queued_overtake", "queued_late"})) begin
       model.fail($sformatf("unknown test %s", test));
       model.finish();
     end
@@ -566,6 +568,8 @@ module wct_port_tb;
           "queued_relookup":  test_queued_relookup();
           "queued_insert":    test_queued_insert();
           "queued_pair":      test_queued_pair();
+          "queued_overtake":  test_queued_overtake();
+          "queued_late":      test_queued_late();
           default: ;
         endcase
         cycles(PIPE_CYCLES + 8);
