@@ -33,7 +33,7 @@ function-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Whole sign-off from a clean checkout, hours
-signoff: finish synth-rtl
+signoff: finish
 	$(MAKE) views
 	$(MAKE) -k full-signoff measure scan-shift measure-selftest reset-x views-check
 

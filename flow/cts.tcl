@@ -403,6 +403,11 @@ foreach inst [$block getInsts] {
     odb::dbNet_destroy $buffered_net
     incr bypassed
 }
+# The root buffers are found by the tree builder's name for them, so a
+# builder that names them otherwise would leave every one in place.
+if {$bypassed == 0} {
+    error "no gated subtree has a root buffer named clkbuf_0_*"
+}
 utl::info FLW 27 "Removed the root buffers of $bypassed gated subtrees."
 
 # Register arrivals on a tree, ungated and behind the clock gates
@@ -437,10 +442,12 @@ proc mean_of {values} {
 # 9 ps later on average on placement wires and 15 ps routed, and held the
 # latest arrival, 35 ps after the latest gated register routed.
 estimate_parasitics -placement
+set regs_roots 0
 foreach regs_root [$block getInsts] {
     if {![string match clkbuf_regs_0_* [$regs_root getName]]} {
         continue
     }
+    incr regs_roots
     set root_net [[$regs_root findITerm A] getNet]
     while {[string match BUF* [[[[net_driver $root_net] getInst] getMaster] getName]]} {
         set root_net [[[[net_driver $root_net] getInst] findITerm A] getNet]
@@ -483,6 +490,9 @@ foreach regs_root [$block getInsts] {
     utl::info FLW 28 [format "Removed %d delay buffers ahead of %s: ungated registers %.1f to %.1f ps, gated ones %.1f to %.1f ps, ungated %.1f ps later on average." \
         $removed [$regs_root getName] [tcl::mathfunc::min {*}$ungated] [tcl::mathfunc::max {*}$ungated] \
         [tcl::mathfunc::min {*}$gated] [tcl::mathfunc::max {*}$gated] [expr {[mean_of $ungated] - [mean_of $gated]}]]
+}
+if {$regs_roots == 0} {
+    error "no register tree root named clkbuf_regs_0_*"
 }
 detailed_placement
 estimate_parasitics -placement

@@ -72,44 +72,132 @@ foreach rule [$block getNonDefaultRules] {
 # Macro taps of hazard banks 0 to 3
 # The plan clocks every macro pin 20 ps before its clock's mean register
 # arrival, within 15 ps at SS and FF. The eight tap buffers of banks 0 to 3
-# (rclk and wclk) stand beside their macros in the north-west and hang on
-# clkbuf_4_5__f_clk, a register-tree buffer with 19 loads about 60 um away.
-# Its long, loaded wire made their arrival mostly wire delay, which does
-# not scale with the corner, so run 035 measured them 11.5 to 18.1 ps early
-# at SS but -1.9 to 4.7 ps at FF. The taps get a driver of their own,
-# fed from that buffer's input. On placement estimates (both corners, one
-# session each) a BUFx16f in SLVT at (20, 150) um, west of the taps'
-# centre at (27, 153), moved banks 0 and 1 14 ps earlier at FF and 17 ps
-# at SS, and banks 2 and 3 8 and 11 ps, which evens the four out at about
-# 12 ps early at FF and 28 at SS. At the taps' centre it moved banks 2 and
-# 3 as far as 0 and 1, which took bank 3 to 33 ps at SS; a BUFx12f or a
-# driver beside clkbuf_4_5__f_clk moved them further still. The mean
-# register arrival moved by 0.2 ps at most.
-set tap_source [$block findInst clkbuf_4_5__f_clk]
-if {$tap_source eq "NULL"} {
-    error "no register-tree buffer clkbuf_4_5__f_clk"
-}
-set tap_source_net [[$tap_source findITerm Y] getNet]
-set taps {}
-set banks {}
-foreach iterm [$tap_source_net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match macro_tap_* [$inst getName]]} {
-        continue
+# (rclk and wclk) stand beside their macros in the north-west and in run
+# 035 hung on clkbuf_4_5__f_clk, a register-tree buffer with 19 loads about
+# 60 um away. Its long, loaded wire made their arrival mostly wire delay,
+# which does not scale with the corner, so run 035 measured them 11.5 to
+# 18.1 ps early at SS but -1.9 to 4.7 ps at FF. The taps get a driver of
+# their own, fed from that buffer's input. On placement estimates (both
+# corners, one session each) a BUFx16f in SLVT at (20, 150) um, west of the
+# taps' centre at (27, 153), moved banks 0 and 1 14 ps earlier at FF and
+# 17 ps at SS, and banks 2 and 3 8 and 11 ps, which evens the four out at
+# about 12 ps early at FF and 28 at SS. At the taps' centre it moved
+# banks 2 and 3 as far as 0 and 1, which took bank 3 to 33 ps at SS; a
+# BUFx12f or a driver beside the tree buffer moved them further still. The
+# mean register arrival moved by 0.2 ps at most.
+#
+# The tree buffer and the taps get new names with every clock tree, so
+# they are found from the macros: each bank's rclk and wclk pin, the tap
+# buffer that drives it alone, and the tree buffer that drives the taps.
+proc hazard_bank_macro {bank} {
+    global macro_masters
+    set wanted "u_hazard.g_bank\[$bank\].u_bank.u_sram.u_macro"
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [$master getName] in $macro_masters
+            && [string map {/ . \\ {}} [$inst getName]] eq $wanted} {
+            lappend found $inst
+        }
     }
-    lappend taps $iterm
-    foreach sink [[[$inst findITerm Y] getNet] getITerms] {
-        if {[regexp {^u_hazard\.g_bank\\?\[(\d)\\?\]\.u_bank\.u_sram\.u_macro$} [[$sink getInst] getName] -> bank]} {
-            lappend banks "$bank/[[$sink getMTerm] getName]"
+    if {[llength $found] != 1} {
+        error "[llength $found] macros named $wanted, not one"
+    }
+    return [lindex $found 0]
+}
+
+proc only_driver {net} {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $iterm
+        }
+    }
+    if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0} {
+        error "net [$net getName] has [llength $drivers] cell drivers and [llength [$net getBTerms]] ports, not one cell driver"
+    }
+    return [lindex $drivers 0]
+}
+
+set taps {}
+set tap_clocked {}
+set tap_sources {}
+foreach bank {0 1 2 3} {
+    set macro [hazard_bank_macro $bank]
+    foreach pin_name {rclk wclk} {
+        set pin [$macro findITerm $pin_name]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+            error "[$macro getName]/$pin_name has no clock net"
+        }
+        set tap [[only_driver [$pin getNet]] getInst]
+        if {![string match BUF* [[$tap getMaster] getName]] || [llength [[$pin getNet] getITerms]] != 2} {
+            error "[$macro getName]/$pin_name is not driven alone by a tap buffer: [[$tap getMaster] getName] [$tap getName] drives [expr {[llength [[$pin getNet] getITerms]] - 1}] pins"
+        }
+        lappend taps [$tap findITerm A]
+        lappend tap_clocked "$bank/$pin_name"
+        set source [[only_driver [[$tap findITerm A] getNet]] getInst]
+        if {$source ni $tap_sources} {
+            lappend tap_sources $source
         }
     }
 }
-if {[lsort $banks] ne {0/rclk 0/wclk 1/rclk 1/wclk 2/rclk 2/wclk 3/rclk 3/wclk}} {
-    error "the taps on clkbuf_4_5__f_clk clock [lsort $banks], not the macros of banks 0 to 3"
+if {[llength $tap_sources] != 1} {
+    error "the macro taps of banks 0 to 3 hang on [llength $tap_sources] drivers ([join [lmap inst $tap_sources {$inst getName}] {, }]), not on one tree buffer"
 }
+set tap_source [lindex $tap_sources 0]
+set tap_source_name [$tap_source getName]
+if {![string match BUF* [[$tap_source getMaster] getName]]} {
+    error "the macro taps of banks 0 to 3 hang on $tap_source_name, a [[$tap_source getMaster] getName], not a tree buffer"
+}
+
+# No other macro on the tree buffer
+# Every macro clock pin that the tree buffer's loads drive must be one of
+# the eight, or the move would leave other macros on the old wire.
+set source_clocked {}
+foreach iterm [[[$tap_source findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach sink [[$output getNet] getITerms] {
+            set sink_pin [[$sink getMTerm] getName]
+            if {![[[$sink getInst] getMaster] isBlock] || $sink_pin ni {clk rclk wclk}} {
+                continue
+            }
+            set sink_name [string map {/ . \\ {}} [[$sink getInst] getName]]
+            if {[regexp {^u_hazard\.g_bank\[(\d+)\]\.u_bank\.u_sram\.u_macro$} $sink_name -> bank]} {
+                lappend source_clocked "$bank/$sink_pin"
+            } else {
+                lappend source_clocked "$sink_name/$sink_pin"
+            }
+        }
+    }
+}
+if {[lsort $source_clocked] ne [lsort $tap_clocked]} {
+    error "the taps on $tap_source_name clock [join [lsort $source_clocked] {, }], not the macros of banks 0 to 3 alone"
+}
+utl::info FLW 68 "The macro taps of banks 0 to 3 hang on $tap_source_name ([[$tap_source getMaster] getName])."
+
+# Driver beside the taps
+# The driver keeps its measured place relative to the taps, 7.7 um west and
+# 3.6 um south of their centre, rounded to the micron as it was measured,
+# so that it follows them if the macros move. The last release build's
+# taps, centred at (27.7, 153.6) um, put it at (20, 150).
+set sum_x 0
+set sum_y 0
+foreach iterm $taps {
+    lassign [iterm_xy $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+set tap_x [expr {$sum_x / [llength $taps]}]
+set tap_y [expr {$sum_y / [llength $taps]}]
 set tap_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set tap_driver [odb::dbInst_create $block $tap_master macro_tap_driver_0]
-$tap_driver setLocation [expr {20 * $dbu}] [expr {150 * $dbu}]
+$tap_driver setLocation [expr {round($tap_x / double($dbu) - 7.7) * $dbu}] [expr {round($tap_y / double($dbu) - 3.6) * $dbu}]
 $tap_driver setPlacementStatus PLACED
 set tap_net [odb::dbNet_create $block macro_tap_driver_0_net]
 $tap_net setSigType CLOCK
@@ -119,7 +207,9 @@ foreach iterm $taps {
     $iterm disconnect
     $iterm connect $tap_net
 }
-utl::info FLW 67 "[llength $taps] macro taps of banks 0 to 3 moved from clkbuf_4_5__f_clk to macro_tap_driver_0."
+lassign [$tap_driver getLocation] driver_x driver_y
+utl::info FLW 67 [format "%d macro taps of banks 0 to 3 moved from %s to macro_tap_driver_0 at (%.3f, %.3f) um." \
+    [llength $taps] $tap_source_name [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
 
 # Slew: a net over the limit at either corner gets clones of its driver
 # Run 035's one such net (99 loads of one BUFx24, spread over 28 um) read

@@ -1,8 +1,12 @@
-# Functional ECO: the starvation mend on the routed database
+# Functional ECO of run 038: the starvation mend of commit dd8034e on run
+# 037's routed database
 #
-# Both starvation counts of the lookup path now stay at 15 while reads
-# want their bank (rtl/wct_replay.v, g_bank_wait, and rtl/wct_hazard.v,
-# g_starve). The layout was synthesised without that change
+# This stage and flow/layout_rtl.patch run at commit 17a7dc4 (make eco-rtl
+# there). Later layouts are synthesised from rtl/ and use neither.
+#
+# Both starvation counts of the lookup path stay at 15 while reads want
+# their bank (rtl/wct_replay.v, g_bank_wait, and rtl/wct_hazard.v,
+# g_starve, at dd8034e). The layout was synthesised without that change
 # (flow/layout_rtl.patch), where a count at 15 fell to 0 on a path read or
 # a cycle without inserts. Each count flop's input becomes
 # D | (full & want), with full the count at 15 (a NOR4 of the flops' QN)

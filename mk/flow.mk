@@ -36,49 +36,16 @@ define flow_run
 	@$(1) > $(FLOW_LOGS)/$(2).log 2>&1 || { rm -f $@; tail -n 40 $(FLOW_LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: synth synth-rtl eco-rtl area-units floorplan place ci-checks ci-flow check-floorplan check-floorplan-selftest picture picture-final picture-congestion picture-floorplan vt-share early cts global-route route finish eco vt-swap fix hold flow-clean FORCE
+.PHONY: synth area-units floorplan place ci-checks ci-flow check-floorplan check-floorplan-selftest picture picture-final picture-congestion picture-floorplan vt-share early cts global-route route finish eco vt-swap fix hold flow-clean FORCE
 FORCE:
 
-# Layout RTL
-# The layout was synthesised before the starvation mend of the lookup
-# path, which the functional ECO stage (flow/eco_rtl.tcl) puts into the
-# routed database. flow/layout_rtl.patch takes the mend back out of a copy
-# of rtl/, and the layout's synthesis reads that copy. Its hash names the
-# files as rtl/ does, so a copy equal to an older rtl/ keeps that layout.
-FLOW_LAYOUT_RTL := $(FLOW_DIR)/layout_rtl
-FLOW_LAYOUT_PATCH := flow/layout_rtl.patch
-$(FLOW_LAYOUT_RTL)/files.f: $(FLOW_RTL) $(FLOW_LAYOUT_PATCH) FORCE
-	@rm -rf $(FLOW_LAYOUT_RTL).tmp
-	@mkdir -p $(FLOW_LAYOUT_RTL).tmp
-	@cp --parents $(FLOW_RTL) $(FLOW_LAYOUT_RTL).tmp
-	@patch -s -f -p1 -d $(FLOW_LAYOUT_RTL).tmp --no-backup-if-mismatch -r - < $(FLOW_LAYOUT_PATCH) \
-		|| { echo "flow: $(FLOW_LAYOUT_PATCH) does not apply to rtl/"; exit 1; }
-	@sed -e 's|//.*||' -e '/^[[:space:]]*$$/d' -e 's|^[[:space:]]*|$(abspath $(FLOW_LAYOUT_RTL))/|' \
-		$(FLOW_LAYOUT_RTL).tmp/$(FLOW_FILE_LIST) > $(FLOW_LAYOUT_RTL).tmp/files.f
-	@rm -rf $(FLOW_LAYOUT_RTL)
-	@mv $(FLOW_LAYOUT_RTL).tmp $(FLOW_LAYOUT_RTL)
-
-# Synthesis of the layout
-FLOW_SYNTH_SCRIPTS := $(FLOW_COMMON) flow/synth.tcl flow/abc.script
-$(FLOW_DIR)/1_synth.hash: $(FLOW_LAYOUT_RTL)/files.f FORCE
-	@mkdir -p $(FLOW_DIR) $(FLOW_LOGS)
-	@{ echo "$(FLOW_HOME)"; echo "threads $(WCT_THREADS)"; $(FLOW_OPENROAD) -version 2>/dev/null | head -1; $(FLOW_YOSYS) -V; \
-		(cd $(FLOW_LAYOUT_RTL) && sha256sum $(FLOW_RTL)); sha256sum $(FLOW_SYNTH_SCRIPTS); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
-$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.hash
-	$(call flow_run,WCT_BUILD=$(FLOW_DIR) WCT_FILE_LIST=$(FLOW_LAYOUT_RTL)/files.f yosys -c flow/synth.tcl,1_synth)
-synth: $(FLOW_DIR)/1_synth.v
-
-# Synthesis of rtl/ as it stands, which the sign-off proves the final
-# netlist equal to
-FLOW_RTL_SYNTH := $(FLOW_DIR)/rtl_synth
-FLOW_SYNTH_INPUTS := $(FLOW_RTL) $(FLOW_SYNTH_SCRIPTS)
-$(FLOW_RTL_SYNTH)/1_synth.hash: $(FLOW_SYNTH_INPUTS) FORCE
-	@mkdir -p $(FLOW_RTL_SYNTH)
+# Synthesis
+FLOW_SYNTH_INPUTS := $(FLOW_RTL) $(FLOW_COMMON) flow/synth.tcl flow/abc.script
+$(FLOW_DIR)/1_synth.hash: $(FLOW_SYNTH_INPUTS) FORCE
 	$(call flow_hash,$(FLOW_SYNTH_INPUTS))
-$(FLOW_RTL_SYNTH)/1_synth.v: $(FLOW_RTL_SYNTH)/1_synth.hash
-	$(call flow_run,WCT_BUILD=$(FLOW_RTL_SYNTH) WCT_FILE_LIST=$(FLOW_FILE_LIST) yosys -c flow/synth.tcl,1_synth_rtl)
-synth-rtl: $(FLOW_RTL_SYNTH)/1_synth.v
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.hash
+	$(call flow_run,$(FLOW_YOSYS) -c flow/synth.tcl,1_synth)
+synth: $(FLOW_DIR)/1_synth.v
 
 # Area by unit, with the unit levels kept, beside the flat synthesis
 area-units: $(FLOW_DIR)/1_synth.v
@@ -258,21 +225,12 @@ $(FLOW_DIR)/5_5_hold.odb: $(FLOW_DIR)/5_5_hold.hash
 	$(call flow_repair_starts,5_5_hold,flow/eco_hold.tcl)
 hold: $(FLOW_DIR)/5_5_hold.odb
 
-# Functional ECO: the starvation mend on the routed wires
-FLOW_ECO_RTL_INPUTS := $(FLOW_DIR)/5_5_hold.odb $(FLOW_SDC) $(FLOW_SETUP) flow/eco_rtl.tcl flow/eco_route.tcl flow/router_peak.tcl
-$(FLOW_DIR)/5_6_rtl.hash: $(FLOW_ECO_RTL_INPUTS) FORCE
-	$(call flow_hash,$(FLOW_ECO_RTL_INPUTS),$(FLOW_ROUTER_MALLOC))
-$(FLOW_DIR)/5_6_rtl.odb: $(FLOW_DIR)/5_6_rtl.hash
-	$(call flow_repair_starts,5_6_rtl,flow/eco_rtl.tcl)
-eco-rtl: $(FLOW_DIR)/5_6_rtl.odb
-
 # Fill, GDS, DEF and netlist
 # FLOW_FINISH_FROM=5_route finishes the routed database without the ECO,
 # FLOW_FINISH_FROM=5_2_eco without the threshold swaps and the repairs,
-# FLOW_FINISH_FROM=5_3_vt without the repairs, FLOW_FINISH_FROM=5_4_fix
-# without the hold stage, and FLOW_FINISH_FROM=5_5_hold without the
-# functional ECO, which leaves the layout short of rtl/.
-FLOW_FINISH_FROM ?= 5_6_rtl
+# FLOW_FINISH_FROM=5_3_vt without the repairs, and FLOW_FINISH_FROM=5_4_fix
+# without the hold stage.
+FLOW_FINISH_FROM ?= 5_5_hold
 FLOW_FINISH_INPUTS := $(FLOW_DIR)/$(FLOW_FINISH_FROM).odb $(FLOW_SDC) $(FLOW_SETUP) flow/finish.tcl flow/stream.py
 $(FLOW_DIR)/6_final.hash: $(FLOW_FINISH_INPUTS) FORCE
 	$(call flow_hash,$(FLOW_FINISH_INPUTS))
