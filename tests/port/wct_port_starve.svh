@@ -208,3 +208,136 @@
                     early_releases, first_early == "" ? "" : {", first at ", first_early}, held_reads()));
     drain("starve_relookup");
   endtask
+
+  // Edges from the transfer of a lookup whose read loses its bank to slot
+  // reads until the port shows both lookup readies low. The read waits from
+  // the second edge (port register, then the slot read it loses), and the
+  // bank count steps at edges 3 to 17, so bank_starved is high in the
+  // sixteenth waiting cycle. lk0_room and lk1_room fall at edge 18 and the
+  // ready flops at edge 19, so edge 20 is the first to take them low. The
+  // interface gives no figure for this, so the count is the RTL's.
+  localparam int GUARD_DELAY = 20;
+
+  // Ready seen low after a transfer
+  bit     guard_watch = 0;
+  longint ready_low_at[2] = '{-1, -1};
+
+  // A ready read at the falling edge is the value that the next rising edge
+  // takes, so it counts for the edge after the present cycle. Sampling here
+  // avoids racing the rising-edge block that advances the cycle count.
+  always @(negedge core_clk)
+    if (core_rst_n && guard_watch && meet_cycle >= 0) begin
+      if (!sch_lk0_ready && ready_low_at[0] < 0) ready_low_at[0] = cycle + 1;
+      if (!sch_lk1_ready && ready_low_at[1] < 0) ready_low_at[1] = cycle + 1;
+    end
+
+  // Bank whose partner is the given bank
+  function automatic int bank_behind(int bank);
+    for (int b = 0; b < HAZARD_BANKS; b++)
+      if (other_bank(b) == bank) return b;
+    return -1;
+  endfunction
+
+  // Input C. For each hazard bank in turn and repeats times, port 0 offers
+  // in every cycle a fresh line whose choice-1 bank is that bank, and after
+  // meet_at cycles port 1 offers one line whose choice-0 bank it is, on the
+  // same edge as port 0. Port 0 goes on until that lookup has its result,
+  // and both ports then stay idle for quiet_cycles, long enough for the
+  // guard to let go. The read of port 1 loses the bank to a slot read of
+  // port 0 in every cycle, so only the bank guard lets it through, and a
+  // fall within the first sixteen cycles would come from something else.
+  // With six banks the two lookups share that bank alone and the other
+  // read of port 1 goes out from its slot. With eight they share both
+  // banks, and since a bank and its partner are always taken together
+  // their counts run in step, so the readies fall if either guard works.
+  task automatic test_starve_repeat();
+    int    start;
+    int    waited;
+    int    fired = 0;
+    int    answered = 0;
+    int    worst = -1;
+    int    firing = 0;
+
+    $display("port case: starve_repeat passes when, %0d times on each bank, both lookup readies fall at most %0d cycles after the transfer of a lookup whose read waits for that bank, and that lookup has its result within %0d cycles",
+             repeats, GUARD_DELAY, wait_bound);
+    configure();
+    start = results.size();
+
+    for (int bank = 0; bank < HAZARD_BANKS; bank++) begin
+      int busy_bank = bank_behind(bank);
+
+      for (int n = 0; n < repeats; n++) begin
+        int    tag = firing % 64;
+        int    seen = answer_count[1][tag];
+        int    delay[2];
+        int    wait_cycles = -1;
+        bit    block = 0;
+        bit    fell;
+        string label = $sformatf("bank %0d firing %0d", bank, n + 1);
+
+        // Stream of port 0
+        meet_line = line_in_bank(bank);
+        meet_cycle = -1;
+        meet_armed = 1;
+        ready_low_at = '{-1, -1};
+        guard_watch = 1;
+        for (int c = 0; c < meet_at; c++) begin
+          if (u_sched.backlog(0) < 2) u_sched.push_lookup(0, line_in_bank(busy_bank));
+          cycles(1);
+        end
+
+        // Waiting lookup
+        u_sched.push_lookup_tag(1, meet_line, tag);
+        waited = 0;
+        while (answer_count[1][tag] == seen && waited < RESPONSE_DEADLINE) begin
+          if (u_sched.backlog(0) < 2) u_sched.push_lookup(0, line_in_bank(busy_bank));
+          cycles(1);
+          waited++;
+        end
+        meet_armed = 0;
+        guard_watch = 0;
+
+        // Quiet gap
+        wait_results(400, waited);
+        cycles(quiet_cycles);
+
+        foreach (results[i])
+          if (i >= start && results[i].port == 1 && results[i].line == meet_line) begin
+            wait_cycles = results[i].answer - results[i].transfer;
+            block = results[i].block;
+          end
+        for (int p = 0; p < 2; p++)
+          delay[p] = meet_cycle < 0 || ready_low_at[p] < 0 ? -1 : int'(ready_low_at[p] - meet_cycle);
+        fell = delay[0] > 16 && delay[0] <= GUARD_DELAY && delay[1] > 16 && delay[1] <= GUARD_DELAY;
+
+        $display("FIGURE starve_repeat_bank%0d_firing%0d_lk0_fall %0d", bank, n + 1, delay[0]);
+        $display("FIGURE starve_repeat_bank%0d_firing%0d_lk1_fall %0d", bank, n + 1, delay[1]);
+        $display("FIGURE starve_repeat_bank%0d_firing%0d_wait %0d", bank, n + 1, wait_cycles);
+        check("starve_repeat_met", meet_cycle >= 0 && meet_shared,
+              meet_cycle < 0 ? $sformatf("%s: the lookup of port 1 never transferred", label) :
+              $sformatf("%s: the lookup of port 1 on banks %0d and %0d transferred at cycle %0d %s", label, bank,
+                        other_bank(bank), meet_cycle,
+                        meet_shared ? "with a port-0 lookup on the same bank" : "without a port-0 lookup on its bank"));
+        check("starve_repeat_fall", fell,
+              $sformatf("%s: sch_lk0_ready low %0d and sch_lk1_ready low %0d cycles after the transfer (-1 never), within 17 to %0d",
+                        label, delay[0], delay[1], GUARD_DELAY));
+        check("starve_repeat_result", wait_cycles >= 0 && wait_cycles <= wait_bound && !block,
+              $sformatf("%s: result %s %0d cycles after the transfer (-1 none), bound %0d", label,
+                        block ? "block" : "clear", wait_cycles, wait_bound));
+
+        if (fell) fired++;
+        if (wait_cycles >= 0) answered++;
+        if (wait_cycles > worst) worst = wait_cycles;
+        firing++;
+      end
+    end
+
+    $display("FIGURE starve_repeat_firings %0d", firing);
+    $display("FIGURE starve_repeat_on_time %0d", fired);
+    $display("FIGURE starve_repeat_answered %0d", answered);
+    $display("FIGURE starve_repeat_worst_wait %0d", worst);
+    $display("FIGURE starve_repeat_guard_delay %0d", GUARD_DELAY);
+    check("starve_repeat_count", repeats >= 2 && firing == HAZARD_BANKS * repeats,
+          $sformatf("%0d lookups waited, %0d on each of %0d banks", firing, repeats, HAZARD_BANKS));
+    drain("starve_repeat");
+  endtask

@@ -155,6 +155,7 @@ module wct_port_tb;
   int    gap_last = 2;
   int    repeats = 4;
   int    burst = 3;
+  int    quiet_cycles = 40;
   int    limit0 = 195;
   int    limit1 = 90;
   int    lookup_every = 4;
@@ -482,6 +483,7 @@ module wct_port_tb;
       "gap_last":       set_number(key, value, gap_last);
       "repeats":        set_number(key, value, repeats);
       "burst":          set_number(key, value, burst);
+      "quiet_cycles":   set_number(key, value, quiet_cycles);
       "limit0":         set_number(key, value, limit0);
       "limit1":         set_number(key, value, limit1);
       "lookup_every":   set_number(key, value, lookup_every);
@@ -546,8 +548,8 @@ module wct_port_tb;
       check("banks", 0, $sformatf("the case needs %0d banks, the binary is built at %0d", banks, HAZARD_BANKS));
       model.finish();
     end
-    if (!(test inside {"hot_line", "starve_slot", "starve_relookup", "fetch_after_read", "queued_relookup",
-                       "queued_insert", "queued_pair", "queued_overtake", "queued_late"})) begin
+    if (!(test inside {"hot_line", "starve_slot", "starve_relookup", "starve_repeat", "fetch_after_read",
+                       "queued_relookup", "queued_insert", "queued_pair", "queued_overtake", "queued_late"})) begin
       model.fail($sformatf("unknown test %s", test));
       model.finish();
     end
@@ -564,6 +566,7 @@ module wct_port_tb;
           "hot_line":         test_hot_line();
           "starve_slot":      test_starve_slot();
           "starve_relookup":  test_starve_relookup();
+          "starve_repeat":    test_starve_repeat();
           "fetch_after_read": test_fetch_after_read();
           "queued_relookup":  test_queued_relookup();
           "queued_insert":    test_queued_insert();

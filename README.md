@@ -195,7 +195,7 @@ in runs/README.rst.
 | `make replay-saturate` | the hazard unit alone with both lookup ports offering in every cycle, every answer and release held to its bound (`tests/replay/run.sh`) |
 | `make lookup-rate` | random lookup offers held until they transfer, on 20 seeds (`LOOKUP_SEEDS`), with the minimum and median of accepted and offered lookups, backlog, not-ready cycles and writes (`tests/lookup`) |
 | `make lookup-cases` | the directed lookup cases: a full replay store, a core reset in mid-traffic, back-to-back lookups on one line, both lookup ports closing at once, and the hold-store cases of the lookup admission review (LA-1 to LA-10), two of them on 6- and 7-bank builds |
-| `make port-cases` | directed cases at the ports from `tests/cases`, at 8 and 6 banks: a line with 1,020 to 1,056 copies in flight, bank reads starved by slot reads and by woken re-lookups, reads queued on one bank behind re-lookups, inserts or the other port (`queued_*`), and a FETCH 2 to 7 ring cycles behind its READ. Every lookup wait is held to the bound that the interface states in section Lookups, and the cases fail if that sentence is missing (`tests/port`; also fails on a missing case file, an unknown key, a time-out or an unparsed line) |
+| `make port-cases` | directed cases at the ports from `tests/cases`, at 8 and 6 banks: a line with 1,020 to 1,056 copies in flight, bank reads starved by slot reads and by woken re-lookups, reads queued on one bank behind re-lookups, inserts or the other port (`queued_*`), path reads that overtake an older read and late answers behind prompt answers, the bank guard firing three times on every bank (`starve_repeat`), and a FETCH 2 to 7 ring cycles behind its READ. Every lookup wait is held to the bound that the interface states in section Lookups, and the cases fail if that sentence is missing (`tests/port`; also fails on a missing case file, an unknown key, a time-out or an unparsed line) |
 | `make views` | GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF and the SDC of each mode, in `build/wct/handoff` |
 | `make views-check` | compares each Liberty view with the block's own timing at its corner |
 | `make view-margins` | the slack that each Liberty view gives away against the block's sign-off timing, and the hold margin at the block's outputs, in `build/wct/handoff/margins` |
