@@ -10,14 +10,16 @@ what the chip needs to place, connect, time, start and test the six
 copies.
 
 The hand-off views in the block's ``views`` folder are those of run 038,
-the layout of the current RTL with the four port mends and the starvation
-mend. Run 038 is not signed off: its sign-off passes every check that
-applies and leaves the size check open, since the netlist has 102,590
-logic cells against at most 75,000. The views of release 1.1, the final database of run 030,
-which is signed off, are at commit e53620a. Every figure below names its
-run; the clock, power, view and scan figures come from run 038, and a
-figure that names run 012 (the first routed database) was not measured
-again.
+the layout of commit 17a7dc4. Its RTL differs from the current one in the
+lookup path's starvation guards only, which now add a per-lookup age
+limit (interface specification, section Lookups), and the layout of the
+current RTL, run 039, has not reached sign-off. Run 038 is not signed off
+either: its sign-off passes every check that applies and leaves the size
+check open, since the netlist has 102,590 logic cells against at most
+75,000. The views of release 1.1, the final database of run 030, which is
+signed off, are at commit e53620a. Every figure below names its run; the
+clock, power, view and scan figures come from run 038, and a figure that
+names run 012 (the first routed database) was not measured again.
 Every figure that runs through a macro rests on the macros' typical-only
 timing views, so such figures are estimates.
 
@@ -603,16 +605,15 @@ names run 012, its figure was not measured again.
      - No antenna values and no ``SYMMETRY`` statement. The chip's antenna
        check must look at the nets that cross the block's edge in the GDS.
    * - Throughput
-     - 1,000 writes granted per thousand cycles on all 40 workload seeds,
-       on the RTL of run 038's views (commit dd8034e). Lookups taken fall
-       short of 1,500 per thousand cycles on 9 of the 40 seeds, minimum
-       1,496.0, against 5 seeds and 1,499.0 on the RTL before the
-       starvation mend (runs/038). Release 1.1's RTL took fewer than 1,500
-       on 17 of 40 seeds (minimum 1,494.0).
+     - 1,000 writes granted per thousand cycles on all 40 workload seeds
+       on the current RTL (commit 5bf2475). Lookups taken fall short of
+       1,500 per thousand cycles on 5 of the 40 seeds, minimum 1,499.0,
+       as on the RTL before the starvation mend. The RTL of run 038's views
+       (commit dd8034e) fell short on 9 seeds, minimum 1,496.0, and release
+       1.1's on 17 (minimum 1,494.0).
    * - Lookup wait after a bank conflict
-     - The interface specification, section Lookups, bounds it from
-       transfer to result where the starvation guards see the wait, and
-       names three patterns of traffic that they do not see. In those the
-       wait is longer, and where spare-path reads for later lookups keep
-       reaching the bank it has no bound. A scheduler that times out
-       lookups must allow for this.
+     - The interface specification, section Lookups, bounds it at 161
+       cycles from transfer to result with eight hazard banks and 187 with
+       six or seven. A scheduler that times out lookups must allow for
+       this. Run 038's views come from an RTL without the age limit, whose
+       wait had no bound in some patterns of traffic.

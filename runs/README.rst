@@ -323,6 +323,14 @@ only, so every figure that crosses a macro is an estimate as well.
      - 0
      - 0
      - 18,172 (sign-off)
+   * - :doc:`039-age-limit-run`
+     - new run from ``rtl/`` with the per-lookup age limit (commit 0ef8021, 13 threads): global routing without overflow, detailed routing with no violation left after seven iterations (1 h 49 min, peak 44.5 GB); ECO and threshold swaps done; ``5_4_fix`` stopped on its tap check (taps of banks 0 to 3 on three tree buffers); on the ECO's wires core_clk reads 374.8 ps insertion and 104.1 ps skew at SS. Not signed off
+     - +17.52 (threshold swaps, flow's timing)
+     - 0
+     - +8.14 (threshold swaps, flow's timing)
+     - 0
+     - 0
+     - 24,247 (ECO, design area)
 
 How the flow runs
 -----------------
@@ -348,11 +356,12 @@ macro taps' driver, driver clones for slew) and extracts its wires in a
 session of their own, and ``5_5_hold`` sizes the taps' driver and
 repairs hold on that extraction. Both start the global router's
 incremental mode before any edit, so that new nets get guides, and fail
-when a touched net is left without wires. Since run 038 the functional ECO
-stage ``5_6_rtl`` (``flow/eco_rtl.tcl``) follows with the same routing
-steps. It puts an RTL change into the routed database, and the layout's
-synthesis reads ``rtl/`` with that change taken out by
-``flow/layout_rtl.patch``, so that the stages before it keep their hashes.
+when a touched net is left without wires. Run 038 added a functional ECO
+stage ``5_6_rtl`` (``flow/eco_rtl.tcl``) with the same routing steps. It
+put an RTL change into the routed database while the layout's synthesis
+read ``rtl/`` with that change taken out by ``flow/layout_rtl.patch``, so
+that the stages before it kept their hashes. Both run at commit 17a7dc4
+only: from run 039 the layout is synthesised from ``rtl/`` again.
 
 The detailed router's memory is the live data of the largest group of
 tiles in its iteration 0, plus what glibc keeps of the groups before it

@@ -7,15 +7,15 @@ in flight, and reports when a write group is flushed or persisted. The block
 is one flat level, `wct`, hardened on ASAP7 at 850 MHz with 14 SRAM macros,
 and is placed six times on the server chip.
 
-![wct placed, macros by unit and standard cells coloured by unit, run 035 (main with the port mends)](runs/035-floorplan.png)
+![wct placed, macros by unit and standard cells coloured by unit, run 039 (main)](runs/039-floorplan.png)
 
-The picture shows the placed database of run 035, main with the port
-mends, drawn by `make picture-floorplan` (`flow/picture_floorplan.tcl`).
+The picture shows the placed database of run 039, main's RTL, drawn by
+`make picture-floorplan` (`flow/picture_floorplan.tcl`).
 The macros stand on the north and south edges in pairs mirrored about
 their pin channels. A cell without a hierarchical name is coloured by the
-nearest named cell on its nets. Run 038 keeps that placement; its routed
-layout is runs/038-final.png (`make picture-final`, M2 to M7), and release
-1.1's is runs/030-final.png.
+nearest named cell on its nets. Run 038's routed layout, the last one
+finished, is runs/038-final.png (`make picture-final`, M2 to M7), and
+release 1.1's is runs/030-final.png.
 
 **Release 1.1 is signed off** against the limits of its day, which let
 the size check allow 150,000 cells. It is commit e53620a, whose database
@@ -25,58 +25,57 @@ logic cells miss the size check too.
 
 Main has moved on and is not signed off. Its RTL has the lookup admission
 revision (a hold store for blocked lookups, a bounded re-lookup wait, a
-22-bit ID-table removal key), four port mends and the starvation mend.
-The port mends: the west readies fall with the core reset pin, the CAM
-copy count holds 1,056 copies of one line, a bank read that keeps losing
-its bank to slot reads drops both lookup readies after sixteen cycles,
-and the ring node forgets its READ data when it accepts a READ. The
-starvation mend holds both starvation guards until no read waits for the
-bank, so a read queued behind other reads of its bank is bounded too
-(interface specification, section Lookups, which states the bound and the
-patterns that the guards do not see). The sign-off's bench, the port cases
-and the 200 reset seeds pass on it. The 40-seed workload run misses the
-lookup rate on 9 seeds, against 5 before the starvation mend (figures
-below).
+22-bit ID-table removal key), four port mends and the starvation guards
+of the lookup path. The port mends: the west readies fall with the core
+reset pin, the CAM copy count holds 1,056 copies of one line, a bank read
+that keeps losing its bank to slot reads drops both lookup readies after
+sixteen cycles, and the ring node forgets its READ data when it accepts a
+READ. The starvation guards keep the reads that wait for a starved bank
+until each has been read, close the write port while inserts keep a
+wanted bank, and close every port for a lookup that has had no result for
+100 cycles, so every lookup that meets a bank conflict has its result
+within 161 cycles with eight hazard banks and 187 with six or seven
+(interface specification, section Lookups). The sign-off's bench, the 26
+port cases and the 200 reset seeds pass on it, and the 40-seed workload
+run misses the lookup rate on 5 seeds by at most one lookup a kcycle
+(figures below).
 
-Its layout is run 038. The routed database of run 035 (13 threads from
-an empty folder, commit 69b124a, the RTL before the starvation mend) goes
-through two repair stages on the routed wires and a functional ECO.
-`5_4_fix` sets the clock-trunk rule's M6 and M7 width to the layers'
-minimum, gives the macro taps of hazard banks 0 to 3 a driver of their
-own, and splits one 99-load net among clones of its driver. `5_5_hold`
-sizes that taps' driver on the extracted wires and repairs hold to 5 ps
-(run 037). `5_6_rtl` puts the starvation mend into the routed database
-with 81 cells (run 038). The layout's synthesis reads `rtl/` with the mend
-taken out again by `flow/layout_rtl.patch`, so its stages keep their
-hashes, and the sign-off proves the final netlist equal to the synthesis
-of `rtl/` as it stands. Its sign-off (runs/038-signoff.txt) gives SIGNOFF
-OPEN: every check that applies passes (27), and the size check
-stays open on its pending row, since the netlist has 102,590 logic
-cells against at most 75,000. Only SIGNOFF PASS counts, so this layout is
-not signed off, and no release was made from it. Every project script
-passes on it (`make measure`, scan shift, reset simulation, views check,
-and the scripts' self-test), and `views/` holds its views. The layout
-figures of the table below are run 038's
-(runs/038-starvation-mend-eco.rst).
+The layout of main's RTL is run 039, a new run from `rtl/` on 13 threads
+(runs/039-age-limit-run.rst), which has not reached sign-off. It is
+routed with no violation and has been through the ECO and the threshold
+swaps. The repair stage `5_4_fix` stops on its check that the macro taps
+of hazard banks 0 to 3 hang on one tree buffer (they hang on three in
+this tree), and on the ECO's wires `make measure-clocks` reads core_clk
+at 374.8 ps insertion and 104.1 ps skew at SS, both over target, so the
+repair stages need work before sign-off. `views/` still holds run 038's
+views. Run 038 is the layout of commit
+17a7dc4, whose RTL had the earlier starvation mend (counts held at their
+limit while reads want the bank, no age limit), put into run 037's routed
+database as a functional ECO. Its sign-off (runs/038-signoff.txt) gave
+SIGNOFF OPEN with every check that applies passing (27) and the size check
+open on its pending row, and every project script passed on it. The ECO's
+stage (`flow/eco_rtl.tcl`, `make eco-rtl`) and the patch that took the
+mend out of the layout's synthesis (`flow/layout_rtl.patch`) run at
+commit 17a7dc4 and are outside the build since. The layout figures of the
+table below are run 038's unless they name run 039.
 
 Open items, in `signoff/pending`: the cell count and the start
 utilization, both over the specification, two lookup cases, and the bench
 rows that name what the bench cannot see. `signoff run --release` was not
-run, since the pending list is not empty. Two more lie outside the
-sign-off's checks: the lookup rate on 9 of the 40 workload seeds, and the
-lookup wait in the three patterns of traffic that the starvation guards
-do not see, one of which has no bound (runs/038).
+run, since the pending list is not empty. Outside the sign-off's checks,
+the lookup rate stays below 1,500 a kcycle on 5 of the 40 workload seeds,
+and run 039 has its sign-off still to come.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Writes granted, sustained, 8 banks | at least 1,000 a kcycle | 1,000.0 on all 40 seeds (`make bench-seeds`) on main with the starvation mend, commit dd8034e, and on the RTL before it; release 1.1 missed one write on seed 63 of 100 | bench `test=workload` |
-| Lookups taken, sustained, 8 banks | at least 1,500 a kcycle | 1,500.0 on seed 1, which the sign-off's bench runs; `make bench-seeds` on main, commit dd8034e: minimum 1,496.0, below 1,500 on 9 of 40 seeds (missed), against 1,499.0 on 5 of 40 before the starvation mend (runs/038; release 1.1: below on 17 of 40, minimum 1,494.0). Random offers at 75% a port are all taken (`make lookup-rate`, 20 seeds, accepted minimum 1,485.8 a kcycle against 1,485.8 offered) | bench `test=workload` |
+| Writes granted, sustained, 8 banks | at least 1,000 a kcycle | 1,000.0 on all 40 seeds (`make bench-seeds`) on main, commit 5bf2475; release 1.1 missed one write on seed 63 of 100 | bench `test=workload` |
+| Lookups taken, sustained, 8 banks | at least 1,500 a kcycle | 1,500.0 on seed 1, which the sign-off's bench runs; `make bench-seeds` on main, commit 5bf2475: minimum 1,499.0, below 1,500 on 5 of 40 seeds (3, 4, 8, 13, 24; missed), against 1,496.0 on 9 seeds for run 038's RTL and 1,499.0 on 5 before the starvation mend (release 1.1: below on 17 of 40, minimum 1,494.0). Random offers at 75% a port are all taken (`make lookup-rate`, 20 seeds, accepted minimum 1,488.5 a kcycle against 1,488.5 offered) | bench `test=workload` |
 | Lookup latency without conflicts | at most 6 cycles | at most 6 in the directed cases, replay queue busy included | bench `test=hazard` |
 | Writes in flight | 1,024 | 1,024, CAM high-water 77 of 96 | sign-off bench, run 038 |
-| Standard cells | about 50,000 (the sign-off's size check allows 75,000 logic cells) | 111,452 cells after synthesis, 102,590 of them logic by the sign-off's count: missed, listed in `signoff/pending` | runs/038 |
-| Utilization, cells over the core outside the macros | 56% at the start | 61.67% at the floorplan: missed, listed in `signoff/pending` and held there by the floorplan check | run 035 |
+| Standard cells | about 50,000 (the sign-off's size check allows 75,000 logic cells) | 113,741 cells after synthesis, 104,769 of them logic with buffers and ties set aside: missed, listed in `signoff/pending` | run 039, synthesis |
+| Utilization, cells over the core outside the macros | 56% at the start | 62.82% at the floorplan: missed, listed in `signoff/pending` and held there by the floorplan check | run 039 |
 | Setup at SS, routed and extracted | 0 ps or better | +22.1 ps (met); +251.4 ps at TT, +337.1 ps at FF | runs/038 |
 | Hold, both modes, SS and FF, routed and extracted | 0 ps or better | met; worst +4.9 ps at FF, in both modes on one scan path | runs/038 |
 | Detailed routing | no violation | 0 after four iterations of the functional ECO's router on its 218 touched nets (19 minutes on 13 threads) | runs/038 |
@@ -128,8 +127,7 @@ reasons and a review (doc/design_review.rst); they take synthesis to
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only SIGNOFF PASS counts as signed off. It also uses Yosys with `read_slang`,
-OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make, GNU patch (Debian
-package, which `.ci/run` installs where it is missing), Perl, Python 3 and,
+OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make, Perl, Python 3 and,
 for `make model`, rumur (Debian package). The ASAP7 platform of
 OpenROAD-flow-scripts is read where it lies (`$FLOW_HOME`).
 
@@ -174,12 +172,11 @@ in runs/README.rst.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `place` | one flow stage each, saved as a database in `build/wct`; `synth` reads `rtl/` with `flow/layout_rtl.patch` applied, the RTL of the layout before its functional ECO |
-| `make synth-rtl` | synthesis of `rtl/` as it stands (`build/wct/rtl_synth`), which the sign-off compares with the final netlist |
+| `make synth`, `floorplan`, `place` | one flow stage each, saved as a database in `build/wct` |
 | `make area-units` | standard-cell area by unit with the unit levels kept, beside the flat synthesis (`build/wct/reports/area_units.txt`; stops on a missing unit or an unreadable report) |
 | `make cts` | clock trees and macro taps (`4_1_cts`), scan reorder and hold repair (`4_cts`) |
 | `make global-route`, `route` | global routing with setup and hold repair (`5_1_grt`), detailed routing (`5_route`) |
-| `make eco`, `vt-swap`, `fix`, `hold`, `eco-rtl`, `finish` | ECO on the routed database, routing the touched nets again (`5_2_eco`), threshold swaps for setup on its extracted wires (`5_3_vt`), the last repairs (`5_4_fix`: trunk wire width, driver clones for slew, a driver for the north-west macro taps), hold on their extracted wires (`5_5_hold`), the starvation mend as a functional ECO (`5_6_rtl`), fill, GDS, DEF, netlist and SPEF (`6_final`) |
+| `make eco`, `vt-swap`, `fix`, `hold`, `finish` | ECO on the routed database, routing the touched nets again (`5_2_eco`), threshold swaps for setup on its extracted wires (`5_3_vt`), the last repairs (`5_4_fix`: trunk wire width, driver clones for slew, a driver for the north-west macro taps), hold on their extracted wires (`5_5_hold`), fill, GDS, DEF, netlist and SPEF (`6_final`) |
 | `make picture`, `picture-final`, `picture-congestion` | layout pictures of the placed and final databases, and the wire-demand heat map of the global routes |
 | `make picture-floorplan` | the placed database with the macros labelled and the cells coloured by unit (`PICTURE_FLOORPLAN_ODB` and `PICTURE_FLOORPLAN` name the database and the picture) |
 | `make bench` | every bench run outside sign-off |
