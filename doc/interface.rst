@@ -337,7 +337,9 @@ two, one for banks 0 to 3 and one for banks 4 to 7, and each reads one
 waiting read a cycle, round robin among the queue entries, from a bank
 that no slot read or insert takes. Three guards keep the wait bounded.
 When inserts have taken a read's bank for 15 cycles in a row, the write
-readies fall until no read waits for that bank. When a bank has had no
+readies fall. They rise again after the first cycle in which no insert
+takes that bank or no read waits for it, so lookups alone never hold them
+low. When a bank has had no
 spare-path read for 16 cycles in a row while reads wait for it, for
 example because slot reads of later lookups or re-lookups keep it, both
 lookup readies fall and re-lookups wait (the table above). The reads that

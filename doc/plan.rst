@@ -325,7 +325,9 @@ cycle missed 1.176 ns by 183 ps. Only lookups that meet a bank conflict see
 the extra cycle; the six-cycle bound is for conflict-free lookups.
 
 A read that has lost its bank to inserts for 15 cycles in a row closes the
-write port until no read waits for that bank. At one write a cycle
+write port. The port opens again after the first cycle in which no insert
+takes the bank, which comes once the inserts already transferred have
+passed, or in which no read waits for it. At one write a cycle
 an insert takes a given bank with odds of 1 in 4, so a waiting read meets
 such a run about once in 10^9 cycles. The first limit of 7 came about once
 in 16,000 and closed the port on 6 of 40 seeds of the workload run, each
@@ -345,9 +347,16 @@ read would clear the count, and the slot reads would take the bank from
 the reads queued behind it. Holding the readies low until no read at all
 waits for the bank also bounds those reads, but new reads of a busy bank
 keep arriving, and that cost up to four lookups a kcycle on the 40 seeds
-of the workload (``make bench-seeds``, commit dd8034e). The write port's count stays at its limit while reads want the
-bank. The slot reads of lookups already transferred still go out, so the
-six-cycle bound of conflict-free lookups holds.
+of the workload (``make bench-seeds``, commit dd8034e). The slot reads of
+lookups already transferred still go out, so the six-cycle bound of
+conflict-free lookups holds.
+
+The insert count has no kept reads and is not held at its limit while
+reads want the bank. Held there, it closed the write port for as long as
+lookups contested one bank pair, because one read of the pair then waits
+in every cycle: on such traffic the port granted 20 writes in 5,000
+cycles. A read that inserts keep from its bank after the port reopens is
+left to the age limit below.
 
 The counts see a bank, not a read, and three kinds of wait get past them.
 Spare-path reads can keep serving later reads of a bank while the round

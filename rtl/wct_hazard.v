@@ -525,12 +525,14 @@ module wct_hazard #(
     // Write port room
     //
     // A read that has lost its bank to inserts for fifteen cycles in a row
-    // closes the write port, so inserts cannot starve a lookup. The port
-    // stays closed until no read waits for that bank, so the inserts do not
-    // take it back after the first read that gets through. Each insert
-    // takes a given bank with odds of 1 in 4, and at seven cycles random
-    // traffic closed the port a few times in 4,000 cycles, each time costing
-    // a write that the port never makes up.
+    // closes the write port. The port stays closed while inserts already
+    // transferred still take the bank, and opens at the first cycle in which
+    // none does or no read waits for it, so lookups that contest the bank
+    // cannot hold it closed. A read that inserts keep from its bank after
+    // that is bounded by the per-lookup age limit. Each insert takes a given
+    // bank with odds of 1 in 4, and at seven cycles random traffic closed
+    // the port a few times in 4,000 cycles, each time costing a write that
+    // the port never makes up.
     wire [BANKS-1:0] starved;
 
     generate
@@ -540,7 +542,7 @@ module wct_hazard #(
             always @(posedge clk) begin
                 if (!rst_n) begin
                     lost <= 4'd0;
-                end else if (read_want[b] && (bank_busy[b] || lost == 4'd15)) begin
+                end else if (read_want[b] && bank_busy[b]) begin
                     if (lost != 4'd15) begin
                         lost <= lost + 4'd1;
                     end

@@ -162,6 +162,9 @@ module wct_port_tb;
   int    completion_min = 60;
   int    completion_max = 200;
   int    watchdog_us = 500;
+  int    skip_every = 0;
+  int    min_grants = -1;
+  int    max_closed = -1;
 
   int    checks_failed = 0;
 
@@ -448,6 +451,7 @@ module wct_port_tb;
   `include "wct_port_starve.svh"
   `include "wct_port_fetch.svh"
   `include "wct_port_queued.svh"
+  `include "wct_port_contest.svh"
 
   // Case file of key=value lines and # comments
 
@@ -490,6 +494,9 @@ module wct_port_tb;
       "completion_min": set_number(key, value, completion_min);
       "completion_max": set_number(key, value, completion_max);
       "watchdog_us":    set_number(key, value, watchdog_us);
+      "skip_every":     set_number(key, value, skip_every);
+      "min_grants":     set_number(key, value, min_grants);
+      "max_closed":     set_number(key, value, max_closed);
       default:          model.fail($sformatf("case file: unknown key %s", key));
     endcase
   endfunction
@@ -549,7 +556,8 @@ module wct_port_tb;
       model.finish();
     end
     if (!(test inside {"hot_line", "starve_slot", "starve_relookup", "starve_repeat", "fetch_after_read",
-                       "queued_relookup", "queued_insert", "queued_pair", "queued_overtake", "queued_late"})) begin
+                       "queued_relookup", "queued_insert", "queued_pair", "queued_overtake", "queued_late",
+                       "write_contest"})) begin
       model.fail($sformatf("unknown test %s", test));
       model.finish();
     end
@@ -573,6 +581,7 @@ module wct_port_tb;
           "queued_pair":      test_queued_pair();
           "queued_overtake":  test_queued_overtake();
           "queued_late":      test_queued_late();
+          "write_contest":    test_write_contest();
           default: ;
         endcase
         cycles(PIPE_CYCLES + 8);
