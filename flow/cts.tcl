@@ -311,7 +311,21 @@ foreach clock_net {clk dfi_clock ring_clock} {
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length 60
+
+# Port wires get repeaters every 60 um
+# repair_clock_nets would split every clock net over 60 um, tree nets too.
+# In run 039 it put a BUFx16f at the driver of three level-five tree nets,
+# which the tree builder had sized without one, and on the second call two
+# more in series at the same spot: ten leaf buffers arrived 63 ps late and
+# the core_clk skew at SS rose to 104 ps. Only the port wires are repaired.
+proc repair_port_wires {port_names} {
+    global block
+    foreach port_name $port_names {
+        set net [sta::find_net [[[$block findBTerm $port_name] getNet] getName]]
+        rsz::repair_net_cmd $net 60e-6 0.0 0.0
+    }
+}
+repair_port_wires {core_clk dfi_clk ring_clk}
 clock_cells_in_slvt
 detailed_placement
 estimate_parasitics -placement
@@ -441,6 +455,57 @@ proc mean_of {values} {
 # margin kept a 24 ps buffer in run 021, where the ungated registers were
 # 9 ps later on average on placement wires and 15 ps routed, and held the
 # latest arrival, 35 ps after the latest gated register routed.
+#
+# Registers on branch nets come first. The tree builder can leave a
+# register on a net above the leaf level, and in run 040 one flop on
+# clknet_5_2_0_clk_regs arrived 25 ps before every other ungated register.
+# That lone sink kept the 26 ps delay buffer ahead of the ungated root,
+# since taking the buffer out would have widened the spread by that one
+# register, and left the ungated registers 24.8 ps later than the gated
+# ones on average. Each such register moves to the nearest leaf buffer of
+# its own branch.
+set moved 0
+foreach regs_root [$block getInsts] {
+    if {![string match clkbuf_regs_0_* [$regs_root getName]]} {
+        continue
+    }
+    foreach net [tree_nets [[$regs_root findITerm Y] getNet] 0] {
+        set registers {}
+        set leaves {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] findMTerm QN] ne "NULL"} {
+                lappend registers $iterm
+            } elseif {[string match clkbuf_leaf_* [$inst getName]]} {
+                lappend leaves $inst
+            }
+        }
+        if {[llength $registers] == 0 || [llength $leaves] == 0} {
+            continue
+        }
+        foreach iterm $registers {
+            lassign [[$iterm getInst] getLocation] x y
+            set nearest ""
+            set nearest_distance 0
+            foreach leaf $leaves {
+                lassign [$leaf getLocation] leaf_x leaf_y
+                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                if {$nearest eq "" || $distance < $nearest_distance} {
+                    set nearest $leaf
+                    set nearest_distance $distance
+                }
+            }
+            $iterm disconnect
+            $iterm connect [[$nearest findITerm Y] getNet]
+            incr moved
+        }
+    }
+}
+utl::info FLW 70 "Moved $moved registers from branch nets of the ungated trees to leaf nets."
+
 estimate_parasitics -placement
 set regs_roots 0
 foreach regs_root [$block getInsts] {
@@ -509,8 +574,8 @@ set_case_analysis 1 [get_ports test_mode]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The scan_clk port wire to the three roots, a clock net only now
-repair_clock_nets -max_wire_length 60
+# The scan_clk port wire to the three roots
+repair_port_wires scan_clk
 clock_cells_in_slvt
 detailed_placement
 estimate_parasitics -placement
@@ -597,7 +662,7 @@ unset_case_analysis [get_ports test_mode]
 # its mux, which left the pin's modelled BUFx4 driving 57 um of wire: 61 ps
 # at SS to the repeater's output and 102 ps to the mux output, against 70 ps
 # in the budget for the segment. A BUFx16f beside the pin drives the whole
-# wire instead. It goes in after the last repair of long clock wires, which
+# wire instead. It goes in after the last repair of the port wires, which
 # would split the wire again.
 set port_loads [[[$block findBTerm core_clk] getNet] getITerms]
 set port_repeater [[lindex $port_loads 0] getInst]

@@ -72,21 +72,29 @@ foreach rule [$block getNonDefaultRules] {
 # Macro taps of hazard banks 0 to 3
 # The plan clocks every macro pin 20 ps before its clock's mean register
 # arrival, within 15 ps at SS and FF. The eight tap buffers of banks 0 to 3
-# (rclk and wclk) stand beside their macros in the north-west and in run
-# 035 hung on clkbuf_4_5__f_clk, a register-tree buffer with 19 loads about
-# 60 um away. Its long, loaded wire made their arrival mostly wire delay,
-# which does not scale with the corner, so run 035 measured them 11.5 to
-# 18.1 ps early at SS but -1.9 to 4.7 ps at FF. The taps get a driver of
-# their own, fed from that buffer's input. On placement estimates (both
-# corners, one session each) a BUFx16f in SLVT at (20, 150) um, west of the
-# taps' centre at (27, 153), moved banks 0 and 1 14 ps earlier at FF and
-# 17 ps at SS, and banks 2 and 3 8 and 11 ps, which evens the four out at
-# about 12 ps early at FF and 28 at SS. At the taps' centre it moved
-# banks 2 and 3 as far as 0 and 1, which took bank 3 to 33 ps at SS; a
-# BUFx12f or a driver beside the tree buffer moved them further still. The
-# mean register arrival moved by 0.2 ps at most.
+# (rclk and wclk) stand beside their macros in the north-west, 40 to 100 um
+# from any tree buffer. A tap on a long, loaded wire arrives mostly by wire
+# delay, which does not scale with the corner, and the tree stage picks
+# taps on SS arrivals alone. Run 035 measured its taps 11.5 to 18.1 ps early
+# at SS but -1.9 to 4.7 ps at FF, and run 039 banks 0 and 2 at 0.7 and 4.4
+# ps at FF (12.6 and 16.5 at SS), on the one tree buffer of its four that
+# drove 12 loads over 70 um.
 #
-# The tree buffer and the taps get new names with every clock tree, so
+# The taps of a tree buffer get a driver of their own, fed from that
+# buffer's input, when one of them reads under 8 ps early at FF on the
+# ECO's wires: the plan's floor of 5 ps and 3 ps for the difference
+# between the ECO's extraction and the sign-off's. The offsets come from
+# scripts/measure_clocks.tcl on this stage's input, run just before it
+# (mk/flow.mk). The driver is a BUFx12f in RVT, 7.7 um west and 3.6 um
+# south of the taps' centre. Run 037 placed a BUFx16f in SLVT there, chosen
+# on placement estimates, and on the extracted wires it took the taps from
+# -1.9 to 4.7 ps early at FF and 11.5 to 18.1 at SS to 17.5 to 20.7 and
+# 35.8 to 38.7, over the window at SS. Timed on the same database and SPEF
+# with each other master (one corner a session), the BUFx12f in RVT gave
+# 12.3 to 14.9 ps at FF and 19.2 to 21.7 at SS, in the middle of the window
+# and level with the other ten macros.
+#
+# The tree buffers and the taps get new names with every clock tree, so
 # they are found from the macros: each bank's rclk and wclk pin, the tap
 # buffer that drives it alone, and the tree buffer that drives the taps.
 proc hazard_bank_macro {bank} {
@@ -119,9 +127,20 @@ proc only_driver {net} {
     return [lindex $drivers 0]
 }
 
-set taps {}
-set tap_clocked {}
-set tap_sources {}
+# FF offsets of the bank macros' pins
+set offsets_file $build/reports/5_4_fix_offsets_FF.txt
+set ff_offset [dict create]
+set file [open $offsets_file]
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^FIGURE offset_ps/u_hazard\.g_bank\[(\d+)\]\.u_bank\.u_sram\.u_macro/(rclk|wclk)/func/ff (-?[0-9.]+)$} $line -> bank pin_name value]} {
+        dict set ff_offset $bank/$pin_name $value
+    }
+}
+close $file
+set tap_offset 8.0
+
+# Taps by tree buffer
+set groups [dict create]
 foreach bank {0 1 2 3} {
     set macro [hazard_bank_macro $bank]
     foreach pin_name {rclk wclk} {
@@ -129,87 +148,91 @@ foreach bank {0 1 2 3} {
         if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
             error "[$macro getName]/$pin_name has no clock net"
         }
+        if {![dict exists $ff_offset $bank/$pin_name]} {
+            error "$offsets_file has no FF offset for bank $bank $pin_name"
+        }
         set tap [[only_driver [$pin getNet]] getInst]
         if {![string match BUF* [[$tap getMaster] getName]] || [llength [[$pin getNet] getITerms]] != 2} {
             error "[$macro getName]/$pin_name is not driven alone by a tap buffer: [[$tap getMaster] getName] [$tap getName] drives [expr {[llength [[$pin getNet] getITerms]] - 1}] pins"
         }
-        lappend taps [$tap findITerm A]
-        lappend tap_clocked "$bank/$pin_name"
         set source [[only_driver [[$tap findITerm A] getNet]] getInst]
-        if {$source ni $tap_sources} {
-            lappend tap_sources $source
+        if {![string match BUF* [[$source getMaster] getName]]} {
+            error "the tap of bank $bank $pin_name hangs on [$source getName], a [[$source getMaster] getName], not a tree buffer"
         }
+        dict lappend groups [$source getName] [list [$tap findITerm A] $bank/$pin_name [dict get $ff_offset $bank/$pin_name]]
     }
 }
-if {[llength $tap_sources] != 1} {
-    error "the macro taps of banks 0 to 3 hang on [llength $tap_sources] drivers ([join [lmap inst $tap_sources {$inst getName}] {, }]), not on one tree buffer"
-}
-set tap_source [lindex $tap_sources 0]
-set tap_source_name [$tap_source getName]
-if {![string match BUF* [[$tap_source getMaster] getName]]} {
-    error "the macro taps of banks 0 to 3 hang on $tap_source_name, a [[$tap_source getMaster] getName], not a tree buffer"
-}
 
-# No other macro on the tree buffer
-# Every macro clock pin that the tree buffer's loads drive must be one of
-# the eight, or the move would leave other macros on the old wire.
-set source_clocked {}
-foreach iterm [[[$tap_source findITerm Y] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
+set tap_master [$db findMaster BUFx12f_ASAP7_75t_R]
+set tap_drivers 0
+dict for {source_name members} $groups {
+    set tap_source [$block findInst $source_name]
+    set tap_clocked [lsort [lmap member $members {lindex $member 1}]]
+    set earliest [tcl::mathfunc::min {*}[lmap member $members {lindex $member 2}]]
+    if {$earliest >= $tap_offset} {
+        utl::info FLW 68 [format "The macro taps of %s on %s read %.1f ps early or more at FF and keep their wire." \
+            [join $tap_clocked {, }] $source_name $earliest]
         continue
     }
-    foreach output [[$iterm getInst] getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+
+    # No other macro on the tree buffer
+    # Every macro clock pin that the tree buffer's loads drive must be in
+    # the group, or the move would leave other macros on the old wire.
+    set source_clocked {}
+    foreach iterm [[[$tap_source findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
             continue
         }
-        foreach sink [[$output getNet] getITerms] {
-            set sink_pin [[$sink getMTerm] getName]
-            if {![[[$sink getInst] getMaster] isBlock] || $sink_pin ni {clk rclk wclk}} {
+        foreach output [[$iterm getInst] getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
                 continue
             }
-            set sink_name [string map {/ . \\ {}} [[$sink getInst] getName]]
-            if {[regexp {^u_hazard\.g_bank\[(\d+)\]\.u_bank\.u_sram\.u_macro$} $sink_name -> bank]} {
-                lappend source_clocked "$bank/$sink_pin"
-            } else {
-                lappend source_clocked "$sink_name/$sink_pin"
+            foreach sink [[$output getNet] getITerms] {
+                set sink_pin [[$sink getMTerm] getName]
+                if {![[[$sink getInst] getMaster] isBlock] || $sink_pin ni {clk rclk wclk}} {
+                    continue
+                }
+                set sink_name [string map {/ . \\ {}} [[$sink getInst] getName]]
+                if {[regexp {^u_hazard\.g_bank\[(\d+)\]\.u_bank\.u_sram\.u_macro$} $sink_name -> bank]} {
+                    lappend source_clocked "$bank/$sink_pin"
+                } else {
+                    lappend source_clocked "$sink_name/$sink_pin"
+                }
             }
         }
     }
-}
-if {[lsort $source_clocked] ne [lsort $tap_clocked]} {
-    error "the taps on $tap_source_name clock [join [lsort $source_clocked] {, }], not the macros of banks 0 to 3 alone"
-}
-utl::info FLW 68 "The macro taps of banks 0 to 3 hang on $tap_source_name ([[$tap_source getMaster] getName])."
+    if {[lsort $source_clocked] ne $tap_clocked} {
+        error "the taps on $source_name clock [join [lsort $source_clocked] {, }], not [join $tap_clocked {, }] alone"
+    }
 
-# Driver beside the taps
-# The driver keeps its measured place relative to the taps, 7.7 um west and
-# 3.6 um south of their centre, rounded to the micron as it was measured,
-# so that it follows them if the macros move. The last release build's
-# taps, centred at (27.7, 153.6) um, put it at (20, 150).
-set sum_x 0
-set sum_y 0
-foreach iterm $taps {
-    lassign [iterm_xy $iterm] x y
-    incr sum_x $x
-    incr sum_y $y
+    # Driver beside the taps, rounded to the micron as it was measured
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+        lassign [iterm_xy [lindex $member 0]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set tap_x [expr {$sum_x / [llength $members]}]
+    set tap_y [expr {$sum_y / [llength $members]}]
+    set tap_driver [odb::dbInst_create $block $tap_master macro_tap_driver_$tap_drivers]
+    $tap_driver setLocation [expr {round($tap_x / double($dbu) - 7.7) * $dbu}] [expr {round($tap_y / double($dbu) - 3.6) * $dbu}]
+    $tap_driver setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create $block macro_tap_driver_${tap_drivers}_net]
+    $tap_net setSigType CLOCK
+    [$tap_driver findITerm A] connect [[$tap_source findITerm A] getNet]
+    [$tap_driver findITerm Y] connect $tap_net
+    foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    lassign [$tap_driver getLocation] driver_x driver_y
+    utl::info FLW 67 [format "The macro taps of %s (%.1f ps early at FF) moved from %s to macro_tap_driver_%d at (%.3f, %.3f) um." \
+        [join $tap_clocked {, }] $earliest $source_name $tap_drivers [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
+    incr tap_drivers
 }
-set tap_x [expr {$sum_x / [llength $taps]}]
-set tap_y [expr {$sum_y / [llength $taps]}]
-set tap_master [$db findMaster BUFx16f_ASAP7_75t_SL]
-set tap_driver [odb::dbInst_create $block $tap_master macro_tap_driver_0]
-$tap_driver setLocation [expr {round($tap_x / double($dbu) - 7.7) * $dbu}] [expr {round($tap_y / double($dbu) - 3.6) * $dbu}]
-$tap_driver setPlacementStatus PLACED
-set tap_net [odb::dbNet_create $block macro_tap_driver_0_net]
-$tap_net setSigType CLOCK
-[$tap_driver findITerm A] connect [[$tap_source findITerm A] getNet]
-[$tap_driver findITerm Y] connect $tap_net
-foreach iterm $taps {
-    $iterm disconnect
-    $iterm connect $tap_net
-}
-lassign [$tap_driver getLocation] driver_x driver_y
-utl::info FLW 67 [format "%d macro taps of banks 0 to 3 moved from %s to macro_tap_driver_0 at (%.3f, %.3f) um." \
-    [llength $taps] $tap_source_name [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
+utl::info FLW 69 "$tap_drivers tap drivers for the macros of banks 0 to 3."
 
 # Slew: a net over the limit at either corner gets clones of its driver
 # Run 035's one such net (99 loads of one BUFx24, spread over 28 um) read

@@ -6,9 +6,11 @@
 FLOW_DIR ?= build/wct
 
 # Thread count of every tool step, part of each stage's hash, because the
-# router's result depends on it. Release databases are built on 13, and
-# CI's flow through placement passes its own.
-WCT_THREADS ?= 13
+# router's result depends on it. Databases from run 040 on are built on
+# 12, which leaves three of the machine's 15 cores to the benches beside a
+# run (runs up to 039 used 13), and CI's flow through placement passes its
+# own.
+WCT_THREADS ?= 12
 export WCT_THREADS
 
 FLOW_LOGS := $(FLOW_DIR)/logs
@@ -210,10 +212,20 @@ define flow_repair_starts
 	exit 1
 endef
 
-FLOW_FIX_INPUTS := $(FLOW_DIR)/5_3_vt.odb $(FLOW_SDC) $(FLOW_SETUP) flow/eco_fix.tcl flow/eco_route.tcl flow/eco_fix_extract.tcl flow/router_peak.tcl
+# The macro offsets at FF on the ECO's wires choose which taps get a driver.
+# measure_clocks.tcl exits 1 when any of its checks fails, so only the
+# offset figures count here, and eco_fix.tcl stops if one is missing.
+FLOW_FIX_INPUTS := $(FLOW_DIR)/5_3_vt.odb $(FLOW_DIR)/5_2_eco.spef $(FLOW_SDC) $(FLOW_SETUP) flow/eco_fix.tcl flow/eco_route.tcl flow/eco_fix_extract.tcl flow/router_peak.tcl \
+	scripts/measure_clocks.tcl scripts/measure_setup.tcl scripts/measure_offsets.txt
 $(FLOW_DIR)/5_4_fix.hash: $(FLOW_FIX_INPUTS) FORCE
 	$(call flow_hash,$(FLOW_FIX_INPUTS),$(FLOW_ROUTER_MALLOC))
 $(FLOW_DIR)/5_4_fix.odb: $(FLOW_DIR)/5_4_fix.hash
+	@mkdir -p $(FLOW_LOGS) $(FLOW_DIR)/reports
+	@echo "flow: 5_4_fix_offsets"
+	@MEASURE_ODB=$(FLOW_DIR)/5_3_vt.odb MEASURE_SDC=constraints/func.sdc MEASURE_MODE=func MEASURE_CORNER=FF \
+		MEASURE_SPEF=$(FLOW_DIR)/5_2_eco.spef $(FLOW_OPENROAD) scripts/measure_clocks.tcl > $(FLOW_LOGS)/5_4_fix_offsets.log 2>&1; \
+		grep '^FIGURE offset_ps/' $(FLOW_LOGS)/5_4_fix_offsets.log > $(FLOW_DIR)/reports/5_4_fix_offsets_FF.txt \
+		|| { rm -f $@; tail -n 40 $(FLOW_LOGS)/5_4_fix_offsets.log; exit 1; }
 	$(call flow_repair_starts,5_4_fix,flow/eco_fix.tcl)
 	$(call flow_run,$(FLOW_OPENROAD) flow/eco_fix_extract.tcl,5_4_fix_extract)
 fix: $(FLOW_DIR)/5_4_fix.odb

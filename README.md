@@ -160,8 +160,9 @@ utilization), `make scan-shift`, `make measure-selftest`, `make reset-x`
 and `make views-check`. With one flat level there is no flat-timing
 script to write: sign-off times the whole design as it stands.
 
-Every tool step runs on 13 threads, which is how release databases are
-built, since the router's result depends on the count. The count is part
+Every tool step runs on 12 threads, which is how databases are built
+from run 040 on (runs up to 039 used 13), since the router's result
+depends on the count. The count is part
 of each stage's hash, and `WCT_THREADS` changes it for a run that is not
 a release. The detailed router holds up to about 46 GB by its own count
 (runs/031), so `make signoff` wants a 48 GB machine to itself; it takes
