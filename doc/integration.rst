@@ -12,8 +12,9 @@ copies.
 The hand-off views in the block's ``views`` folder are those of run 038,
 the layout of commit 17a7dc4. Its RTL differs from the current one in the
 lookup path's starvation guards only, which now add a per-lookup age
-limit (interface specification, section Lookups), and the layout of the
-current RTL, run 039, has not reached sign-off. Run 038 is not signed off
+limit and let the write port reopen at the first cycle in which no insert
+takes a wanted bank (interface specification, section Lookups), and the
+layout of the current RTL, run 040, has not reached sign-off. Run 038 is not signed off
 either: its sign-off passes every check that applies and leaves the size
 check open, since the netlist has 102,590 logic cells against at most
 75,000. The views of release 1.1, the final database of run 030, which is

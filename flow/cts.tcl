@@ -317,12 +317,25 @@ estimate_parasitics -placement
 # In run 039 it put a BUFx16f at the driver of three level-five tree nets,
 # which the tree builder had sized without one, and on the second call two
 # more in series at the same spot: ten leaf buffers arrived 63 ps late and
-# the core_clk skew at SS rose to 104 ps. Only the port wires are repaired.
+# the core_clk skew at SS rose to 104 ps. Only the port wires are repaired:
+# the port's net and the nets behind the buffers on it, up to the first
+# gate. scan_clk has an input buffer at its pin, and its wire to the three
+# select gates starts behind it.
 proc repair_port_wires {port_names} {
     global block
     foreach port_name $port_names {
-        set net [sta::find_net [[[$block findBTerm $port_name] getNet] getName]]
-        rsz::repair_net_cmd $net 60e-6 0.0 0.0
+        set pending [list [[$block findBTerm $port_name] getNet]]
+        while {[llength $pending]} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            rsz::repair_net_cmd [sta::find_net [$net getName]] 60e-6 0.0 0.0
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                    lappend pending [[$inst findITerm Y] getNet]
+                }
+            }
+        }
     }
 }
 repair_port_wires {core_clk dfi_clk ring_clk}

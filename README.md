@@ -32,10 +32,11 @@ that keeps losing its bank to slot reads drops both lookup readies after
 sixteen cycles, and the ring node forgets its READ data when it accepts a
 READ. The starvation guards keep the reads that wait for a starved bank
 until each has been read, close the write port while inserts keep a
-wanted bank, and close every port for a lookup that has had no result for
+wanted bank (until the first cycle in which none takes it), and close
+every port for a lookup that has had no result for
 100 cycles, so every lookup that meets a bank conflict has its result
 within 161 cycles with eight hazard banks and 187 with six or seven
-(interface specification, section Lookups). The sign-off's bench, the 26
+(interface specification, section Lookups). The sign-off's bench, the 30
 port cases and the 200 reset seeds pass on it, and the 40-seed workload
 run misses the lookup rate on 5 seeds by at most one lookup a kcycle
 (figures below).
@@ -74,8 +75,8 @@ and run 039 has its sign-off still to come.
 | Lookups taken, sustained, 8 banks | at least 1,500 a kcycle | 1,500.0 on seed 1, which the sign-off's bench runs; `make bench-seeds` on main, commit 5bf2475: minimum 1,499.0, below 1,500 on 5 of 40 seeds (3, 4, 8, 13, 24; missed), against 1,496.0 on 9 seeds for run 038's RTL and 1,499.0 on 5 before the starvation mend (release 1.1: below on 17 of 40, minimum 1,494.0). Random offers at 75% a port are all taken (`make lookup-rate`, 20 seeds, accepted minimum 1,488.5 a kcycle against 1,488.5 offered) | bench `test=workload` |
 | Lookup latency without conflicts | at most 6 cycles | at most 6 in the directed cases, replay queue busy included | bench `test=hazard` |
 | Writes in flight | 1,024 | 1,024, CAM high-water 77 of 96 | sign-off bench, run 038 |
-| Standard cells | about 50,000 (the sign-off's size check allows 75,000 logic cells) | 113,741 cells after synthesis, 104,769 of them logic with buffers and ties set aside: missed, listed in `signoff/pending` | run 039, synthesis |
-| Utilization, cells over the core outside the macros | 56% at the start | 62.82% at the floorplan: missed, listed in `signoff/pending` and held there by the floorplan check | run 039 |
+| Standard cells | about 50,000 (the sign-off's size check allows 75,000 logic cells) | 113,231 cells after synthesis, 104,243 of them logic with buffers and ties set aside: missed, listed in `signoff/pending` | run 040, synthesis |
+| Utilization, cells over the core outside the macros | 56% at the start | 62.82% at the floorplan: missed, listed in `signoff/pending` and held there by the floorplan check | run 040 |
 | Setup at SS, routed and extracted | 0 ps or better | +22.1 ps (met); +251.4 ps at TT, +337.1 ps at FF | runs/038 |
 | Hold, both modes, SS and FF, routed and extracted | 0 ps or better | met; worst +4.9 ps at FF, in both modes on one scan path | runs/038 |
 | Detailed routing | no violation | 0 after four iterations of the functional ECO's router on its 218 touched nets (19 minutes on 13 threads) | runs/038 |
@@ -193,7 +194,7 @@ in runs/README.rst.
 | `make replay-saturate` | the hazard unit alone with both lookup ports offering in every cycle, every answer and release held to its bound (`tests/replay/run.sh`) |
 | `make lookup-rate` | random lookup offers held until they transfer, on 20 seeds (`LOOKUP_SEEDS`), with the minimum and median of accepted and offered lookups, backlog, not-ready cycles and writes (`tests/lookup`) |
 | `make lookup-cases` | the directed lookup cases: a full replay store, a core reset in mid-traffic, back-to-back lookups on one line, both lookup ports closing at once, and the hold-store cases of the lookup admission review (LA-1 to LA-10), two of them on 6- and 7-bank builds |
-| `make port-cases` | directed cases at the ports from `tests/cases`, at 8 and 6 banks: a line with 1,020 to 1,056 copies in flight, bank reads starved by slot reads and by woken re-lookups, reads queued on one bank behind re-lookups, inserts or the other port (`queued_*`), path reads that overtake an older read and late answers behind prompt answers, the bank guard firing three times on every bank (`starve_repeat`), and a FETCH 2 to 7 ring cycles behind its READ. Every lookup wait is held to the bound that the interface states in section Lookups, and the cases fail if that sentence is missing (`tests/port`; also fails on a missing case file, an unknown key, a time-out or an unparsed line) |
+| `make port-cases` | directed cases at the ports from `tests/cases`, at 8 and 6 banks: a line with 1,020 to 1,056 copies in flight, bank reads starved by slot reads and by woken re-lookups, reads queued on one bank behind re-lookups, inserts or the other port (`queued_*`), path reads that overtake an older read and late answers behind prompt answers, the bank guard firing three times on every bank (`starve_repeat`), writes against both lookup ports on one bank pair, with at least 2,500 grants in 5,000 cycles and the write readies low for at most 59 cycles in a row (85 at 6 banks) (`write_contest`), and a FETCH 2 to 7 ring cycles behind its READ. Every lookup wait is held to the bound that the interface states in section Lookups, and the cases fail if that sentence is missing (`tests/port`; also fails on a missing case file, an unknown key, a time-out or an unparsed line) |
 | `make views` | GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF and the SDC of each mode, in `build/wct/handoff` |
 | `make views-check` | compares each Liberty view with the block's own timing at its corner |
 | `make view-margins` | the slack that each Liberty view gives away against the block's sign-off timing, and the hold margin at the block's outputs, in `build/wct/handoff/margins` |
