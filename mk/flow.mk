@@ -212,10 +212,11 @@ define flow_repair_starts
 	exit 1
 endef
 
-# The macro offsets at FF on the ECO's wires choose which taps get a driver.
+# The macro offsets at FF on the ECO's wires (5_2_eco.spef, written with
+# 5_3_vt) choose which taps get a driver.
 # measure_clocks.tcl exits 1 when any of its checks fails, so only the
 # offset figures count here, and eco_fix.tcl stops if one is missing.
-FLOW_FIX_INPUTS := $(FLOW_DIR)/5_3_vt.odb $(FLOW_DIR)/5_2_eco.spef $(FLOW_SDC) $(FLOW_SETUP) flow/eco_fix.tcl flow/eco_route.tcl flow/eco_fix_extract.tcl flow/router_peak.tcl \
+FLOW_FIX_INPUTS := $(FLOW_DIR)/5_3_vt.odb $(FLOW_SDC) $(FLOW_SETUP) flow/eco_fix.tcl flow/eco_route.tcl flow/eco_fix_extract.tcl flow/router_peak.tcl \
 	scripts/measure_clocks.tcl scripts/measure_setup.tcl scripts/measure_offsets.txt
 $(FLOW_DIR)/5_4_fix.hash: $(FLOW_FIX_INPUTS) FORCE
 	$(call flow_hash,$(FLOW_FIX_INPUTS),$(FLOW_ROUTER_MALLOC))
