@@ -7,9 +7,9 @@ in flight, and reports when a write group is flushed or persisted. The block
 is one flat level, `wct`, hardened on ASAP7 at 850 MHz with 14 SRAM macros,
 and is placed six times on the server chip.
 
-![wct placed, macros by unit and standard cells coloured by unit, run 039 (main)](runs/039-floorplan.png)
+![wct placed, macros by unit and standard cells coloured by unit, run 040 (main)](runs/040-floorplan.png)
 
-The picture shows the placed database of run 039, main's RTL, drawn by
+The picture shows the placed database of run 040, main's RTL, drawn by
 `make picture-floorplan` (`flow/picture_floorplan.tcl`).
 The macros stand on the north and south edges in pairs mirrored about
 their pin channels. A cell without a hierarchical name is coloured by the
@@ -41,14 +41,20 @@ port cases and the 200 reset seeds pass on it, and the 40-seed workload
 run misses the lookup rate on 5 seeds by at most one lookup a kcycle
 (figures below).
 
-The layout of main's RTL is run 039, a new run from `rtl/` on 13 threads
-(runs/039-age-limit-run.rst), which has not reached sign-off. It is
-routed with no violation and has been through the ECO and the threshold
-swaps. The repair stage `5_4_fix` stops on its check that the macro taps
-of hazard banks 0 to 3 hang on one tree buffer (they hang on three in
-this tree), and on the ECO's wires `make measure-clocks` reads core_clk
-at 374.8 ps insertion and 104.1 ps skew at SS, both over target, so the
-repair stages need work before sign-off. `views/` still holds run 038's
+The layout of main's RTL is run 040, a new run from `rtl/` on 12 threads
+(runs/040-insert-guard-run.rst), which has not reached sign-off. Its
+clock-tree stage repairs only the clock port wires now, and moves
+registers that the tree builder left on branch nets to leaf buffers,
+which let it take out a 26 ps delay buffer ahead of the ungated
+registers. It is routed with no violation and has been through the ECO
+and the threshold swaps. `scripts/measure_clocks.tcl` in functional mode
+on that database and the ECO's SPEF reads core_clk at 46.7 ps of skew and
+330.6 ps of insertion at SS, and every planned macro offset in its window
+at SS and FF (shift mode was not measured there). The repair stages, finish, views, sign-off and
+the project's scripts on the final database are still to run. Run 039,
+the layout of commit 0ef8021's RTL, stopped at the repair stage on a clock
+tree whose repeaters made core_clk 104.1 ps of skew and 374.8 ps of
+insertion; its record names the cause. `views/` still holds run 038's
 views. Run 038 is the layout of commit
 17a7dc4, whose RTL had the earlier starvation mend (counts held at their
 limit while reads want the bank, no age limit), put into run 037's routed
@@ -58,14 +64,14 @@ open on its pending row, and every project script passed on it. The ECO's
 stage (`flow/eco_rtl.tcl`, `make eco-rtl`) and the patch that took the
 mend out of the layout's synthesis (`flow/layout_rtl.patch`) run at
 commit 17a7dc4 and are outside the build since. The layout figures of the
-table below are run 038's unless they name run 039.
+table below are run 038's unless they name run 040.
 
 Open items, in `signoff/pending`: the cell count and the start
 utilization, both over the specification, two lookup cases, and the bench
 rows that name what the bench cannot see. `signoff run --release` was not
 run, since the pending list is not empty. Outside the sign-off's checks,
 the lookup rate stays below 1,500 a kcycle on 5 of the 40 workload seeds,
-and run 039 has its sign-off still to come.
+and run 040 has its sign-off still to come.
 
 ## Targets
 
@@ -178,7 +184,7 @@ in runs/README.rst.
 | `make area-units` | standard-cell area by unit with the unit levels kept, beside the flat synthesis (`build/wct/reports/area_units.txt`; stops on a missing unit or an unreadable report) |
 | `make cts` | clock trees and macro taps (`4_1_cts`), scan reorder and hold repair (`4_cts`) |
 | `make global-route`, `route` | global routing with setup and hold repair (`5_1_grt`), detailed routing (`5_route`) |
-| `make eco`, `vt-swap`, `fix`, `hold`, `finish` | ECO on the routed database, routing the touched nets again (`5_2_eco`), threshold swaps for setup on its extracted wires (`5_3_vt`), the last repairs (`5_4_fix`: trunk wire width, driver clones for slew, a driver for the north-west macro taps), hold on their extracted wires (`5_5_hold`), fill, GDS, DEF, netlist and SPEF (`6_final`) |
+| `make eco`, `vt-swap`, `fix`, `hold`, `finish` | ECO on the routed database, routing the touched nets again (`5_2_eco`), threshold swaps for setup on its extracted wires (`5_3_vt`), the last repairs (`5_4_fix`: trunk wire width, driver clones for slew, drivers for the north-west macro taps that read under 8 ps early at FF), hold on their extracted wires (`5_5_hold`), fill, GDS, DEF, netlist and SPEF (`6_final`) |
 | `make picture`, `picture-final`, `picture-congestion` | layout pictures of the placed and final databases, and the wire-demand heat map of the global routes |
 | `make picture-floorplan` | the placed database with the macros labelled and the cells coloured by unit (`PICTURE_FLOORPLAN_ODB` and `PICTURE_FLOORPLAN` name the database and the picture) |
 | `make bench` | every bench run outside sign-off |
