@@ -77,8 +77,8 @@ and run 040 has its sign-off still to come.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Writes granted, sustained, 8 banks | at least 1,000 a kcycle | 1,000.0 on all 40 seeds (`make bench-seeds`) on main, commit 5bf2475; release 1.1 missed one write on seed 63 of 100 | bench `test=workload` |
-| Lookups taken, sustained, 8 banks | at least 1,500 a kcycle | 1,500.0 on seed 1, which the sign-off's bench runs; `make bench-seeds` on main, commit 5bf2475: minimum 1,499.0, below 1,500 on 5 of 40 seeds (3, 4, 8, 13, 24; missed), against 1,496.0 on 9 seeds for run 038's RTL and 1,499.0 on 5 before the starvation mend (release 1.1: below on 17 of 40, minimum 1,494.0). Random offers at 75% a port are all taken (`make lookup-rate`, 20 seeds, accepted minimum 1,488.5 a kcycle against 1,488.5 offered) | bench `test=workload` |
+| Writes granted, sustained, 8 banks | at least 1,000 a kcycle | 1,000.0 on all 40 seeds (`make bench-seeds`) on main, commit 6456378; release 1.1 missed one write on seed 63 of 100 | bench `test=workload` |
+| Lookups taken, sustained, 8 banks | at least 1,500 a kcycle | 1,500.0 on seed 1, which the sign-off's bench runs; `make bench-seeds` on main, commit 6456378: minimum 1,499.0, below 1,500 on 5 of 40 seeds (3, 4, 8, 13, 24; missed), against 1,496.0 on 9 seeds for run 038's RTL and 1,499.0 on 5 before the starvation mend (release 1.1: below on 17 of 40, minimum 1,494.0). Random offers at 75% a port are all taken (`make lookup-rate`, 20 seeds, accepted minimum 1,488.5 a kcycle against 1,488.5 offered) | bench `test=workload` |
 | Lookup latency without conflicts | at most 6 cycles | at most 6 in the directed cases, replay queue busy included | bench `test=hazard` |
 | Writes in flight | 1,024 | 1,024, CAM high-water 77 of 96 | sign-off bench, run 038 |
 | Standard cells | about 50,000 (the sign-off's size check allows 75,000 logic cells) | 113,231 cells after synthesis, 104,243 of them logic with buffers and ties set aside: missed, listed in `signoff/pending` | run 040, synthesis |
