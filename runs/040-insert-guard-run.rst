@@ -247,8 +247,37 @@ Where the run stands
 
 The repair stage touched no net, and its router's pass over the kept
 wires found no violation (peak 44.4 GB). On its extraction setup is
-+10.50 ps and hold +9.70 ps before the hold stage. Not run in this
-record: the hold stage to its end, ``make finish``, the views, the
-sign-off and the project's scripts on the final database, and
-``scripts/measure_clocks.tcl`` in shift mode. The databases up to
-``5_4_fix`` are in the build cache.
++10.50 ps and hold +9.70 ps. The hold stage found no violation to repair
+(``RSZ-0033``; router pass clean, peak 42.0 GB), and ``make finish`` and
+``make views`` ran to the end (runs/040-final.png, ``make
+picture-final``).
+
+``make measure-clocks`` on the final database, with the repair stage's
+extraction in place of the sign-off's (``MEASURE_SPEF_SS`` and
+``MEASURE_SPEF_FF`` set to ``build/wct/5_4_fix.spef``), passes in both
+modes at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Skew SS / FF (ps, at most 80)
+     - Insertion SS / FF (ps, at most 350)
+   * - core_clk
+     - 46.7 / 34.4
+     - 330.6 / 221.7
+   * - dfi_clk
+     - 12.0 / 11.5
+     - 178.7 / 113.7
+   * - ring_clk
+     - 27.5 / 19.6
+     - 163.9 / 103.0
+   * - scan_clk, shift
+     - 48.9 / 39.0
+     - 321.7 / 209.1
+
+The macro offsets read 5.9 to 16.6 ps early at FF and 7.6 to 27.5 at SS
+in functional mode, and 6.0 to 28.2 in shift mode. Not run: the
+sign-off (``signoff run signoff/wct.toml``), and the project's scripts
+on its extraction (``make measure``, ``scan-shift``, ``measure-selftest``,
+``views-check``). The views are in the build cache, not in ``views/``.

@@ -332,7 +332,7 @@ only, so every figure that crosses a macro is an estimate as well.
      - 0
      - 24,247 (ECO, design area)
    * - :doc:`040-insert-guard-run`
-     - new run from ``rtl/`` with the insert guard mend (commits 6456378 to 5e58873, 12 threads): the tree stage repairs only the clock port wires and moves a branch net's lone register to a leaf, after two trees that missed (delay buffer kept, scan_clk wire without repeaters); global routing without overflow, detailed routing with no violation after seven iterations (1 h 30 min, peak 44.6 GB); ECO, threshold swaps (none planned) and repair stage (nothing to repair) done; on the ECO's wires core_clk reads 46.7 ps skew and 330.6 ps insertion at SS. Not signed off
+     - new run from ``rtl/`` with the insert guard mend (commits 6456378 to 5e58873, 12 threads): the tree stage repairs only the clock port wires and moves a branch net's lone register to a leaf, after two trees that missed (delay buffer kept, scan_clk wire without repeaters); global routing without overflow, detailed routing with no violation after seven iterations (1 h 30 min, peak 44.6 GB); ECO, threshold swaps (none planned), repair and hold stages (nothing to repair), finish and views done; on the repair stage's extraction core_clk reads 46.7 ps skew and 330.6 ps insertion at SS and every clock figure passes. Not signed off
      - +10.50 (ECO's extraction, flow's timing)
      - 0
      - +9.70 (ECO's extraction, flow's timing)
