@@ -46,12 +46,14 @@ The layout of main's RTL is run 040, a new run from `rtl/` on 12 threads
 clock-tree stage repairs only the clock port wires now, and moves
 registers that the tree builder left on branch nets to leaf buffers,
 which let it take out a 26 ps delay buffer ahead of the ungated
-registers. It is routed with no violation and has been through the ECO
-and the threshold swaps. `scripts/measure_clocks.tcl` in functional mode
-on that database and the ECO's SPEF reads core_clk at 46.7 ps of skew and
-330.6 ps of insertion at SS, and every planned macro offset in its window
-at SS and FF (shift mode was not measured there). The repair stages, finish, views, sign-off and
-the project's scripts on the final database are still to run. Run 039,
+registers. It is routed with no violation and has been through the ECO,
+the threshold swaps, the repair and hold stages (nothing left to repair),
+`make finish` and `make views`. `make measure-clocks` on its final
+database, with the repair stage's extraction in place of the sign-off's,
+reads core_clk at 46.7 ps of skew and 330.6 ps of insertion at SS,
+scan_clk at 48.9 and 321.7 ps in shift, and every planned macro offset in
+its window. The sign-off and the project's scripts on its extraction are
+still to run, and the views are not yet in `views/`. Run 039,
 the layout of commit 0ef8021's RTL, stopped at the repair stage on a clock
 tree whose repeaters made core_clk 104.1 ps of skew and 374.8 ps of
 insertion; its record names the cause. `views/` still holds run 038's
