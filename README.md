@@ -53,7 +53,7 @@ database, with the repair stage's extraction in place of the sign-off's,
 reads core_clk at 46.7 ps of skew and 330.6 ps of insertion at SS,
 scan_clk at 48.9 and 321.7 ps in shift, and every planned macro offset in
 its window. The sign-off and the project's scripts on its extraction are
-still to run, and the views are not yet in `views/`. Run 039,
+still to run. Run 039,
 the layout of commit 0ef8021's RTL, stopped at the repair stage on a clock
 tree whose repeaters made core_clk 104.1 ps of skew and 374.8 ps of
 insertion; its record names the cause. `views/` still holds run 038's
